@@ -1,0 +1,384 @@
+Delgany-MC design plan
+======================
+
+Delgany-MC is a buffer memory for a space processor. The host writes and
+reads 64-bit words over a 16-bit source-synchronous link in each direction.
+The chip stores each word with two interleaved Reed-Solomon codes in four
+SRAM banks, and a scrubber walks the banks in the background. The queue,
+encoders, scheduler and decoders exist three times, and every register in
+them reloads the majority of its three copies each cycle, so an upset copy
+is outvoted and rejoins one clock later while traffic continues. The chip is
+built flat in IHP SG13G2 at 117.5 MHz, pads included.
+
+This document is the specification of the implementation: units, pipeline,
+memories, clocks, resets, floorplan and the sizes and margins behind them.
+What the host and the SPI master see is specified in ``interface.rst``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - clock
+     - job
+   * - ``link_rx``
+     - 1
+     - RX_CLK
+     - assembles beats into requests, writes ``rx_fifo``, returns receive credits
+   * - ``rx_fifo``
+     - 1
+     - RX_CLK to CLK
+     - asynchronous FIFO of 8 whole requests, with parity
+   * - ``merge_queue``
+     - 3
+     - CLK
+     - in-order queue of QUEUE_DEPTH requests, merges byte lanes of writes
+   * - ``rs_encoder``
+     - 3
+     - CLK
+     - two interleaved RS(10,8) codes, 64 data bits to 80 stored bits
+   * - ``bank_scheduler``
+     - 3
+     - CLK
+     - traffic slot, scrub slot, start-up clear, issue registers, read tags
+   * - ``sram_bank``
+     - 4
+     - CLK
+     - one 512x64 and one 512x16 macro, input voters, BIST port, clock gate
+   * - ``rs_decoder``
+     - 3 per group
+     - CLK
+     - capture, syndromes, single-nibble correction per code
+   * - ``read_pipeline``
+     - 1
+     - CLK
+     - votes the corrected word and writes the response into ``tx_fifo``
+   * - ``tx_fifo``
+     - 1
+     - CLK to RX_CLK
+     - asynchronous FIFO of 8 whole responses, with parity
+   * - ``link_tx``
+     - 1
+     - RX_CLK
+     - serializes responses, spends host credits, forwards TX_CLK
+   * - ``spi_slave``
+     - 1
+     - SCK
+     - mode-0 shift register and command decode
+   * - ``csr``
+     - 1
+     - CLK
+     - registers, counters, interrupt, SPI command execution
+   * - ``bist_ctrl``
+     - 1
+     - CLK
+     - March C- on all eight macros at once through their BIST ports
+   * - ``clock_reset``
+     - 1
+     - all
+     - test clock muxes, the per-copy reset synchronizers and their votes
+
+Banks 0 and 1 form the north group and banks 2 and 3 the south group. Word
+address ``a`` (11 bits) lives in bank ``a[1:0]`` at row ``a[10:2]``, so
+sequential words rotate over the banks.
+
+Triplication
+------------
+
+Each copy of ``merge_queue``, ``bank_scheduler`` and ``rs_decoder`` keeps its
+state in one register vector. Each copy reads the bitwise majority of the
+three copies' vectors, its own included, and computes its next state from
+that vote. A copy hit by an upset therefore takes the majority value at the
+next edge. Signals that one unit passes to another unit of the same copy are
+combinational and come from voted state, so the three copies agree whenever
+at most one register vector is upset.
+
+Triplicated registers are clocked every cycle and have no clock gate, since a
+gated copy would skip the vote and keep an upset. Where triplicated logic
+drives a single consumer (macro pins, ``rx_fifo`` pop, ``read_pipeline``,
+``csr`` events, ``bist_ctrl`` results) the consumer votes the three copies.
+Every voter also reports disagreement, and ``csr`` counts, for each unit, the
+cycles in which any voter of that unit saw its copies differ.
+
+The single units keep their control state in self-voting registers: three
+flip-flops and a voter, clocked every cycle. This covers FIFO pointers and
+their synchronizers, credit and beat counters, the link and SPI state, the
+``csr`` configuration, and the BIST enable and run state. Data (FIFO
+storage, shift registers, counters' values) is single. FIFO storage carries
+one even parity bit per entry, checked where it is read.
+
+Each copy has its own CLK reset synchronizer, and the single CLK logic is
+reset by the vote of the three. The RX_CLK domain has three synchronizers and
+is reset by their vote. ``SCAN_EN`` is ANDed with ``TEST_MODE`` separately in
+each region.
+
+Read pipeline
+-------------
+
+A read takes 7 core cycles from the cycle it leaves ``rx_fifo`` to the cycle
+its response is written into ``tx_fifo``, against the limit of 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 1
+     - ``rx_fifo`` pop; the request is compared with the queue and enters it
+       (or merges) at the end of the cycle
+   * - 2
+     - the scheduler grants the traffic slot to the queue head; the encoder
+       runs on the head's data; the issue registers load
+   * - 3
+     - voted address and controls reach the macros, which latch them at their
+       (early) clock edge ending the cycle
+   * - 4
+     - read data leaves the macros and is captured in all three copies
+   * - 5
+     - bank select and syndromes
+   * - 6
+     - error location and correction
+   * - 7
+     - vote, response build, write into ``tx_fifo``
+
+Full-word writes follow stages 1 to 3. A partial write takes two traffic
+slots: its read follows stages 1 to 7, the corrected word is merged with the
+entry's lanes at the end of cycle 7, and the merged write is granted in
+cycle 8 at the earliest.
+
+Queue and ordering
+------------------
+
+``merge_queue`` holds up to QUEUE_DEPTH requests in arrival order, oldest at
+position 0. Only the head can be granted, so every request reaches the banks
+in arrival order and responses leave in request order. Each entry holds
+valid, kind (read or write), word address, byte enables, 64 data bits, an RMW
+flag and a poison flag.
+
+A write arriving from ``rx_fifo`` is compared with every entry. It merges into
+the youngest entry of the same word if that entry is a write whose lanes are
+still open and which is not being granted in the same cycle. Its enabled
+bytes overwrite the entry's bytes and its enables are ORed in. Otherwise it
+takes a new entry at the tail. Because only the youngest entry of a word can
+take a merge, a write never merges into an entry older than a read of the
+same word, and a read never sees a younger write.
+
+Head processing:
+
+- read: granted when the read credit (below) allows, else it waits;
+- write with all eight enables: granted as a full-word write and retired;
+- write with fewer enables and RMW clear: its read is granted and RMW is set,
+  which closes its lanes;
+- write with RMW set: waits for its read to return in cycle 7, then takes
+  the corrected word in its closed lanes, sets all enables and clears RMW.
+  If the read was uncorrectable it also sets poison. It is then a full-word
+  write.
+
+A poisoned write is stored with all 16 check bits inverted. Both codes then
+give S0 = 0 and S1 nonzero, which decodes as uncorrectable, so the word stays
+marked bad until a host full-word write replaces it. A write with no byte
+enables is a partial write of no lanes, which reads and rewrites the word.
+
+A host read is granted only while ``tx_fifo`` has a free entry for it beyond
+the reads already in flight: ``occupancy + in_flight < 8``, where the
+occupancy counts from the synchronized read pointer and ``in_flight`` is a
+counter in the scheduler, incremented at the grant and decremented at the
+write into ``tx_fifo``. While the CSR link reset is active, reads at the head
+are retired without an access, no response is written, and ``in_flight`` is
+held at zero (``interface.rst``, link reset).
+
+Scheduler slots
+---------------
+
+Each cycle the scheduler issues at most one traffic access and one scrub
+access, and they always go to different bank groups. Issue registers exist
+per group, not per bank, since a group takes at most one access a cycle:
+``men`` for each of its two banks, ``wen``, a 9-bit row and an 80-bit
+codeword.
+
+After a core reset the scheduler writes the all-zero codeword to every word,
+two words a cycle (one per group), in 1,024 cycles. Only then does
+``init_done`` rise, which lets ``link_rx`` grant the first receive credits.
+
+The scrub slot takes, in order of priority:
+
+1. a pending scrub write-back, if its group differs from the traffic slot's;
+2. a scrub read of the word at the scrub pointer, if the scrub interval has
+   run out and its group differs from the traffic slot's;
+3. nothing.
+
+A scrub read with a correctable result loads the write-back register with
+the corrected 80-bit codeword from the decoder, rewinds the scrub pointer to
+the following word and discards the scrub reads still in flight, which are
+read again later. A traffic write to that word granted after the scrub read
+cancels the write-back. An uncorrectable scrub result is counted and left in
+place. The scrub pointer wraps after word 2,047, which counts one pass.
+
+Codes
+-----
+
+Each 64-bit word is stored as 80 bits: data bits 0 to 63 in the data macro
+and check bits 0 to 15 in the check macro. Nibble ``k`` is data bits
+``4k+3:4k``. Code ``h`` (0 or 1) protects nibbles ``2i+h`` for i = 0 to 7,
+so one bad byte is always correctable.
+
+Symbols are in GF(16) with the primitive polynomial x^4 + x + 1 and alpha = 2.
+Code ``h`` is the systematic RS(10,8) code with generator
+g(x) = (x + 1)(x + alpha) = x^2 + alpha^4 x + alpha. Data symbol ``i`` is the
+coefficient of x^(i+2), and the check symbols r1, r0 are the coefficients of
+x^1 and x^0, the remainder of m(x) x^2 divided by g(x). Check bits 3:0 hold
+r0 of code 0, 7:4 r1 of code 0, 11:8 r0 of code 1 and 15:12 r1 of code 1.
+
+The decoder computes S0 = c(1) and S1 = c(alpha) for each code. Both zero
+means clean. Both nonzero, with alpha^p = S1 / S0 and p at most 9, means a
+single error at symbol p, which is corrected by adding S0. Anything else is
+uncorrectable, and that code's symbols are returned as stored.
+
+Memories
+--------
+
+Each ``sram_bank`` holds RM_IHPSG13_1P_512x64_c2_bm_bist (data) and
+RM_IHPSG13_1P_512x16_c2_bm_bist (check), driven with the same row and
+controls. Every write is a whole codeword, so ``A_BM`` and ``A_BIST_BM`` are
+tied high. ``A_DLY`` is tied high as the datasheet asks. Reads use
+``A_MEN = A_REN = 1, A_WEN = 0``; writes ``A_MEN = A_WEN = 1, A_REN = 0``, so
+``A_DOUT`` keeps the last read word.
+
+The macro inputs are driven by the scheduler's issue registers through one
+voter per bit in the bank and repeaters only. ``A_CLK`` and ``A_BIST_CLK``
+of both macros of a bank are one net, the output of the bank's clock gate,
+which opens for a functional or BIST access. The Liberty times ``A_DOUT`` only
+from ``A_CLK`` while the macro reads on ``A_BIST_CLK`` in BIST, so one net
+keeps sign-off's view true in both modes.
+
+Macro timing at slow_1p08V_125C
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros' clock-to-output is 6.3 to 6.6 ns of the 8.511 ns period. With 5%
+late derate on the data path (0.33 ns), 0.255 ns setup uncertainty and the
+0.5 ns slack that the specification asks for, a capture register clocked at
+the same time as the macro would leave under 1 ns for wire, the bypass mux
+and setup. The macro clocks are therefore taken from an early branch of the
+CLK tree, 0.6 to 0.9 ns ahead of the register leaves. The same lead costs the
+address and write-data paths 0.9 ns at most of their several nanoseconds of
+margin (macro setup is under 0.5 ns), and covers the macros' hold times of up
+to 1.05 ns on ``A_DIN``.
+
+In scan (TEST_MODE high) the capture registers take the bank's voted write
+data through the bypass mux instead of ``A_DOUT``, so the logic around the
+macros is testable.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - CLK
+     - pad
+     - 8.511 ns, 40 ns in ``shift``
+     - everything but the link layers and SPI
+   * - RX_CLK
+     - pad, from the host
+     - 10 ns
+     - ``link_rx``, ``link_tx``, the FIFOs' link sides
+   * - TX_CLK
+     - RX_CLK inverted, to a pad
+     - 10 ns
+     - forwarded, so that the host samples mid-eye
+   * - SCK
+     - pad SPI_SCK
+     - 100 ns or longer
+     - ``spi_slave``
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The
+clocks are asynchronous to each other. In TEST_MODE, clock muxes in
+``clock_reset`` put the RX_CLK and SCK domains on CLK, the reset
+synchronizers are bypassed, and the SPI slave's falling-edge register is
+clocked by inverted CLK.
+
+Crossings
+~~~~~~~~~
+
+- ``rx_fifo`` and ``tx_fifo``: Gray pointers, each through three two-flop
+  synchronizers whose outputs are voted.
+- ``init_done`` into RX_CLK: three two-flop synchronizers, one per
+  scheduler copy, voted.
+- SPI commands into CLK: a toggle in the SCK domain (three flip-flops),
+  through three two-flop synchronizers, voted. Address and data are held
+  stable in the SCK domain from the toggle until the next command.
+- SPI read data: ``csr`` loads a holding register in the turnaround byte,
+  at least six SCK periods before the first bit is shifted out.
+- tx_fifo parity errors into CLK: a toggle in RX_CLK, synchronized.
+- resets: asserted asynchronously, released through the synchronizers.
+
+Resets
+------
+
+``RST_N`` resets every domain. It reaches each CLK copy through that copy's
+synchronizer and the RX_CLK domain through its three voted synchronizers.
+The SPI slave is not synchronized, because SCK runs only inside a transfer
+and would eat the first command bits. Its frame logic is held in reset
+asynchronously while ``SPI_CS_N`` is high, while the core is in reset, and
+after a core reset until ``SPI_CS_N`` has been seen high in the CLK domain.
+Its command toggle and command registers are reset by the core reset only,
+so raising ``SPI_CS_N`` never issues a command.
+
+The CSR link reset holds the RX_CLK domain and the CLK sides of both FIFOs in
+reset. A reset of either side of a FIFO therefore empties both sides.
+
+Minimum lengths:
+
+- ``RST_N`` low for at least 100 ns. Assertion is asynchronous, so this only
+  has to cover the synchronizers' and pads' own reset pulse widths with a
+  wide margin, and one full SCK period in which the SPI slave is held.
+- the link reset is held by software and lasts at least one SPI frame
+  (3.2 us), far above the 16 CLK cycles that the read pipeline and the
+  synchronizers need to clear.
+- ``SPI_CS_N`` high for at least 100 ns between frames.
+
+Sizes and margins
+-----------------
+
+Receive FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The receive credit loop, in RX_CLK cycles at the worst: the pop (1), the
+read pointer's synchronizer (3), the credit register and pad (1), the host's
+reaction (2, ``interface.rst``), a read packet of 2 beats, the write into the
+FIFO (1) and the write pointer's synchronizer into CLK (3) come to about
+13 cycles. With the 2:1 read-to-write mix a packet averages 3.3 beats, so 4
+credits keep the link busy. Eight entries cover the mix with margin and a
+stream of reads alone at 13/2, about 7 packets.
+
+Transmit FIFO depth
+~~~~~~~~~~~~~~~~~~~
+
+A response takes 5 beats, 50 ns. A freed entry is seen by the scheduler after
+the synchronizer (3 CLK cycles), and the next read's response arrives 7
+cycles after its grant, about 90 ns in all, so at least two responses must be
+queued to keep TX busy. Eight entries leave room for the reads in flight.
+
+Queue depth
+~~~~~~~~~~~
+
+QUEUE_DEPTH is the sizing parameter of ``delgany_core``, 8 planned and 4 to
+12 accepted. At full rate with the 2:1 mix a request arrives every 3.9 core
+cycles on average, and only partial writes hold the head (for 7 cycles), so
+a depth of 4 already sustains the mix. The depth buys room for bursts while
+``tx_fifo`` is full and for byte merges.
+
+Throughput
+~~~~~~~~~~
+
+With the 2:1 read-to-write mix both links carry 10 beats per three requests,
+so both run at full rate together. A stream of partial writes to distinct
+words alone needs 7 core cycles of head time per 7.05 cycles of link time,
+and runs just below full rate.

@@ -1,0 +1,12 @@
+// Clock inverter
+module clock_inverter (
+    input  logic clk,
+    output logic clk_n
+);
+
+    sg13g2_inv_4 u_cell (
+        .A(clk),
+        .Y(clk_n)
+    );
+
+endmodule

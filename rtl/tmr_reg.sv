@@ -1,0 +1,39 @@
+// Self-voting register: three flip-flops and their vote
+module tmr_reg #(
+    parameter int               WIDTH       = 1,
+    parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+    input  logic             clk,
+    input  logic             rst_n,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q,
+    output logic             disagree
+);
+
+    logic [WIDTH-1:0] copy0_q;
+    logic [WIDTH-1:0] copy1_q;
+    logic [WIDTH-1:0] copy2_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copy0_q <= RESET_VALUE;
+            copy1_q <= RESET_VALUE;
+            copy2_q <= RESET_VALUE;
+        end else begin
+            copy0_q <= d;
+            copy1_q <= d;
+            copy2_q <= d;
+        end
+    end
+
+    tmr_vote #(
+        .WIDTH(WIDTH)
+    ) u_vote (
+        .a       (copy0_q),
+        .b       (copy1_q),
+        .c       (copy2_q),
+        .y       (q),
+        .disagree(disagree)
+    );
+
+endmodule
