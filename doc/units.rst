@@ -382,3 +382,26 @@ flags of every unit, ``bist_start`` out (one-cycle pulse on the keyed write),
 bist_ren, bist_row[8:0], bist_data, bist_expect`` out; ``north_mismatch_a/b/c,
 south_mismatch_a/b/c`` (4 bits each) in; ``running, done, pass[7:0],
 fail[7:0], bist_pass_pin`` out.
+
+``spi_slave``: ``sck`` (the SCK domain clock from ``clock_reset``),
+``sck_n`` (its inverse, which launches ``SPI_MISO``), ``cs_n, mosi`` in,
+``miso`` out; ``core_rst_n`` (the single CLK reset, asynchronous) and
+``armed`` (from ``csr``) in; ``command_toggle_q[2:0]`` out (the three toggle
+registers), ``command_write, command_addr[6:0], command_data[15:0]`` out
+(held from the toggle to the next command); ``read_data[15:0]`` in (the
+``csr`` holding register); ``disagree`` out. The frame logic is reset while
+``cs_n`` is high, ``core_rst_n`` is low or ``armed`` is low. The toggle and
+command registers are reset by ``core_rst_n`` alone.
+
+``csr`` also takes ``spi_cs_n`` (synchronized inside, to set ``armed`` once
+it has been seen high after reset), ``command_toggle_a/b/c`` and the command
+registers, and drives ``read_data`` and ``armed``.
+
+``clock_reset``: ``CLK, RX_CLK, SPI_SCK, RST_N, TEST_MODE, SCAN_EN`` and
+``link_reset`` (from ``csr``) in; ``rx_clk`` (RX_CLK domain clock),
+``tx_clk_pin`` (inverted ``rx_clk``, to the TX_CLK pad), ``sck, sck_n``,
+``core_rst_n[2:0]`` (per copy), ``single_rst_n`` (vote of the three),
+``link_rst_n`` (RX_CLK domain, vote of three synchronizers asserted by
+``RST_N`` low or ``link_reset``), ``fifo_rst_n`` (CLK sides of the FIFOs:
+``single_rst_n`` and not ``link_reset``), ``test_mode`` and ``scan_enable``
+(``SCAN_EN`` and ``TEST_MODE``) out.
