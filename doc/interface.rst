@@ -235,8 +235,8 @@ Resets
      - the chip writes zero to every word (1,024 core cycles), then grants
        8 request credits
    * - CSR link reset (``CTRL.LINK_RESET`` = 1)
-     - both links, both FIFOs, request and response credits, every read not
-       yet answered
+     - both links, both FIFOs and the requests in them, request and response
+       credits, every read not yet answered
      - held by software, one SPI frame or more
      - the chip grants 8 request credits
    * - ``SPI_CS_N`` high
@@ -249,8 +249,11 @@ While the link domain is in reset, ``RX_CREDIT`` and ``TX_VALID`` stay low and
 the logic behind it is in reset.
 
 Link reset restart. The host stops sending before it sets the link reset and
-forgets both its credit counts. Writes that reached the chip still take
-effect. Reads not yet answered are discarded and never answered. After the
+forgets both its credit counts. Requests still in the receive FIFO are
+discarded. Writes that have left it still take effect, and reads not yet
+answered are discarded and never answered. A host that must keep its last
+writes first waits until all 8 request credits have come back, granting
+response credits as needed, so that the receive FIFO is empty. After the
 link reset is cleared, the chip grants 8 fresh request credits. The host
 grants its response credits again only after it has seen the first of these,
 so that no credit pulse reaches the chip while its link is still in reset.

@@ -365,6 +365,19 @@ rd_used[3:0], parity_error`` in CLK (``parity_error`` is a one-cycle event
 for a popped entry), and ``disagree``. ``wr_used`` counts from the
 synchronized read pointer.
 
+``link_rx``: ``clk, rst_n`` (RX_CLK domain), ``rx_valid, rx_data`` in,
+``rx_credit`` out, ``init_done_a/b/c`` in (synchronized inside), ``wr_en,
+wr_word[83:0]`` out and ``wr_used[3:0]`` in (the ``rx_fifo`` write side),
+``disagree`` out.
+
+``link_tx``: ``clk, rst_n`` (RX_CLK domain), ``rd_valid, rd_word[76:0]`` in
+and ``pop, parity_error`` (the ``tx_fifo`` read side), ``tx_valid,
+tx_data[15:0]`` out, ``tx_credit`` in, ``parity_toggle`` out, ``disagree``
+out.
+
+Both FIFOs also take ``test_mode`` and ``scan_enable`` for their storage
+clock gates and reset bypass.
+
 ``tx_fifo``: write side ``wr_clk, wr_rst_n, push, push_word[76:0],
 used[3:0]`` in CLK; read side ``rd_clk, rd_rst_n, pop, rd_valid,
 rd_word[76:0], parity_error`` in RX_CLK, and ``disagree``.

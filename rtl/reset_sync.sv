@@ -9,6 +9,9 @@ module reset_sync (
     logic stage1_q;
     logic stage2_q;
 
+    // Three of these often share one input, so keep stops synthesis from
+    // merging them.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n_in) begin
         if (!rst_n_in) begin
             stage1_q <= 1'b0;

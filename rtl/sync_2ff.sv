@@ -11,6 +11,9 @@ module sync_2ff #(
     logic stage1_q;
     logic stage2_q;
 
+    // Voted chains can share one input, so keep stops synthesis from
+    // merging them.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage1_q <= RESET_VALUE;

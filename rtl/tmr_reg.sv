@@ -14,14 +14,31 @@ module tmr_reg #(
     logic [WIDTH-1:0] copy1_q;
     logic [WIDTH-1:0] copy2_q;
 
+    // The copies load the same value, so synthesis would merge them into
+    // one flip-flop. keep on each process holds them apart.
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             copy0_q <= RESET_VALUE;
-            copy1_q <= RESET_VALUE;
-            copy2_q <= RESET_VALUE;
         end else begin
             copy0_q <= d;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copy1_q <= RESET_VALUE;
+        end else begin
             copy1_q <= d;
+        end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copy2_q <= RESET_VALUE;
+        end else begin
             copy2_q <= d;
         end
     end
