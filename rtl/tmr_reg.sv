@@ -50,7 +50,9 @@ module tmr_reg #(
         .b       (copy1_q),
         .c       (copy2_q),
         .y       (q),
-        .disagree(disagree)
+        .disagree()
     );
+
+    assign disagree = |((copy0_q ^ copy1_q) | (copy1_q ^ copy2_q));
 
 endmodule

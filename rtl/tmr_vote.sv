@@ -11,6 +11,9 @@ module tmr_vote #(
 
     assign y = (a & b) | (b & c) | (a & c);
 
-    assign disagree = |((a ^ b) | (b ^ c));
+    // Input a is the reading copy's own register. Each copy reports only
+    // where its own copy lost the vote, so the three copies' flags together
+    // see every single upset at a third of the cost of full comparison.
+    assign disagree = |(a ^ y);
 
 endmodule
