@@ -1,0 +1,36 @@
+# Flow constraints, the functional clocks with the test straps free
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] functional.tcl]
+
+# Test straps
+# TEST_MODE and SCAN_EN are left free, so that the flow also builds and
+# repairs the test clock paths, the synchronizer bypasses and the shift
+# paths, which sign-off times in shift with TEST_MODE held high. They are
+# given the tester's earliest change and half a core period at the latest,
+# so that the enable trees also close at the functional period.
+set test_straps [get_ports {TEST_MODE SCAN_EN}]
+set_input_delay -clock CLK -min 2.0 $test_straps
+set_input_delay -clock CLK -max 4.0 $test_straps
+
+# Test clock paths
+# With TEST_MODE free the link and SPI registers are also clocked by CLK
+# through the test muxes. Their ports are timed against CLK by the tester in
+# shift, so the pairs of a CLK register with a link or SPI port are false
+# here. The registers' own paths stay timed against both clocks.
+set_false_path -from [get_clocks CLK] -to [get_clocks TX_CLK]
+set_false_path -from [get_ports SPI_MOSI] -to [get_clocks CLK]
+set_false_path -from [get_clocks CLK] -to [get_ports SPI_MISO]
+
+# Macro clock lead
+# The SRAM clock pins hang on an early branch of the CLK tree, 0.6 to 0.9 ns
+# ahead of the register leaves. Until the tree exists the pins get the
+# smaller lead, which is the worse case for the read capture and for the
+# macros' hold on A_DIN, so that placement and repair see both. Once the tree
+# is built the lead is taken off and the real branch is timed, as at sign-off.
+set memories [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+set macro_clock_pins [get_pins -of_objects $memories -filter "lib_pin_name =~ A*_CLK"]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    unset_clock_latency $macro_clock_pins
+} else {
+    set_clock_latency -0.6 $macro_clock_pins
+}
