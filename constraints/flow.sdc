@@ -5,12 +5,23 @@ source [file join [file dirname [info script]] functional.tcl]
 # Test straps
 # TEST_MODE and SCAN_EN are left free, so that the flow also builds and
 # repairs the test clock paths, the synchronizer bypasses and the shift
-# paths, which sign-off times in shift with TEST_MODE held high. They are
-# given the tester's earliest change and half a core period at the latest,
-# so that the enable trees also close at the functional period.
+# paths, which sign-off times in shift with TEST_MODE held high. They get
+# the tester's earliest change and half a core period at the latest.
 set test_straps [get_ports {TEST_MODE SCAN_EN}]
 set_input_delay -clock CLK -min 2.0 $test_straps
 set_input_delay -clock CLK -max 4.0 $test_straps
+
+# TEST_MODE is a strap: it is constant in every mode, and every sign-off
+# mode holds it by case analysis, so its setup paths are false here. Timing
+# them at the core period only made placement buffer a fanout tree that no
+# mode uses. Its hold paths stay timed.
+set_false_path -setup -from [get_ports TEST_MODE]
+
+# SCAN_EN changes only in scan shift, where CLK runs at 40 ns and sign-off
+# times it in mode shift. Its setup is checked here at two core periods,
+# which the shift period covers more than twice over.
+set_multicycle_path -setup 2 -from [get_ports SCAN_EN]
+set_multicycle_path -hold 1 -from [get_ports SCAN_EN]
 
 # Test clock paths
 # With TEST_MODE free the link and SPI registers are also clocked by CLK

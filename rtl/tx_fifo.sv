@@ -145,6 +145,7 @@ module tx_fifo (
     logic [3:0] rd_gray_synced;
     logic [3:0] wr_binary;
     logic [3:0] rd_binary_synced;
+    logic [3:0] occupancy;
     logic       wr_full;
     logic       wr_accept;
     logic       wr_parity;
@@ -173,11 +174,33 @@ module tx_fifo (
 
     assign wr_binary = gray_to_binary(wr_gray);
     assign rd_binary_synced = gray_to_binary(rd_gray_synced);
-    assign used = wr_binary - rd_binary_synced;
-    assign wr_full = used[3];
+    assign occupancy = wr_binary - rd_binary_synced;
+    assign wr_full = occupancy[3];
     assign wr_accept = push & ~wr_full;
     assign wr_gray_next = wr_accept ? binary_to_gray(wr_binary + 4'd1) : wr_gray;
     assign wr_parity = ^push_word;
+
+    // Registered occupancy for the read credit
+    // The scheduler's grant loop is too long to start at the pointer
+    // synchronizers, so used is registered from the next write pointer. A
+    // push therefore counts in the next cycle, as in_flight drops, and a pop
+    // one cycle late, which only delays a grant.
+    logic [3:0] wr_binary_next;
+    logic [3:0] used_next;
+    logic       used_disagree;
+
+    assign wr_binary_next = wr_accept ? wr_binary + 4'd1 : wr_binary;
+    assign used_next = wr_binary_next - rd_binary_synced;
+
+    tmr_reg #(
+        .WIDTH(4)
+    ) u_used (
+        .clk     (wr_clk),
+        .rst_n   (wr_side_rst_n),
+        .d       (used_next),
+        .q       (used),
+        .disagree(used_disagree)
+    );
 
     // Storage, one clock gate per entry
     logic [WIDTH:0]   entry_data [DEPTH];
@@ -249,6 +272,6 @@ module tx_fifo (
 
     assign parity_error = parity_error_q;
 
-    assign disagree = wr_gray_disagree | rd_seen_disagree | wr_reset_disagree;
+    assign disagree = wr_gray_disagree | rd_seen_disagree | wr_reset_disagree | used_disagree;
 
 endmodule

@@ -1,0 +1,116 @@
+// One bank: data and check macros behind the pin voters and the clock gate
+module sram_bank
+    import delgany_pkg::*;
+#(
+    parameter int BANK = 0
+) (
+    input  logic                      clk,
+    input  logic                      test_mode,
+    input  logic                      scan_enable,
+
+    input  logic [ISSUE_WIDTH-1:0]    issue_a,
+    input  logic [ISSUE_WIDTH-1:0]    issue_b,
+    input  logic [ISSUE_WIDTH-1:0]    issue_c,
+
+    input  logic                      bist_enable_a,
+    input  logic                      bist_enable_b,
+    input  logic                      bist_enable_c,
+    input  logic                      bist_men,
+    input  logic                      bist_wen,
+    input  logic                      bist_ren,
+    input  logic [ROW_WIDTH-1:0]      bist_row,
+    input  logic                      bist_data,
+
+    output logic [CODEWORD_WIDTH-1:0] dout,
+    output logic [CODEWORD_WIDTH-1:0] din_voted,
+    output logic                      disagree
+);
+
+    localparam int MEN_BIT = ISSUE_WIDTH - 2 + BANK % 2;
+    localparam int PIN_WIDTH = 1 + 1 + ROW_WIDTH + CODEWORD_WIDTH;
+
+    // Pin voters
+    logic                 memory_enable;
+    logic                 write_enable;
+    logic [ROW_WIDTH-1:0] row;
+    logic                 pin_disagree;
+    logic                 bist_enable;
+    logic                 bist_enable_disagree;
+
+    tmr_vote #(
+        .WIDTH(PIN_WIDTH)
+    ) u_pin_vote (
+        .a       ({issue_a[MEN_BIT], issue_a[PIN_WIDTH-2:0]}),
+        .b       ({issue_b[MEN_BIT], issue_b[PIN_WIDTH-2:0]}),
+        .c       ({issue_c[MEN_BIT], issue_c[PIN_WIDTH-2:0]}),
+        .y       ({memory_enable, write_enable, row, din_voted}),
+        .disagree(pin_disagree)
+    );
+
+    tmr_vote #(
+        .WIDTH(1)
+    ) u_bist_enable_vote (
+        .a       (bist_enable_a),
+        .b       (bist_enable_b),
+        .c       (bist_enable_c),
+        .y       (bist_enable),
+        .disagree(bist_enable_disagree)
+    );
+
+    assign disagree = pin_disagree | bist_enable_disagree;
+
+    // Macro clock
+    // Both clock pins of both macros share the gated net, because the
+    // Liberty times A_DOUT from A_CLK alone while BIST reads on A_BIST_CLK.
+    logic macro_clk;
+
+    clock_gate u_clock_gate (
+        .clk        (clk),
+        .enable     (memory_enable | bist_enable),
+        .test_enable(scan_enable),
+        .gated_clk  (macro_clk)
+    );
+
+    // Macros
+    // Writes keep A_REN low, so A_DOUT holds the last word read.
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_data (
+        .A_CLK      (macro_clk),
+        .A_MEN      (memory_enable),
+        .A_WEN      (write_enable),
+        .A_REN      (~write_enable),
+        .A_ADDR     (row),
+        .A_DIN      (din_voted[DATA_WIDTH-1:0]),
+        .A_DLY      (1'b1),
+        .A_DOUT     (dout[DATA_WIDTH-1:0]),
+        .A_BM       ({DATA_WIDTH{1'b1}}),
+        .A_BIST_CLK (macro_clk),
+        .A_BIST_EN  (bist_enable),
+        .A_BIST_MEN (bist_men),
+        .A_BIST_WEN (bist_wen),
+        .A_BIST_REN (bist_ren),
+        .A_BIST_ADDR(bist_row),
+        .A_BIST_DIN ({DATA_WIDTH{bist_data}}),
+        .A_BIST_BM  ({DATA_WIDTH{1'b1}})
+    );
+
+    RM_IHPSG13_1P_512x16_c2_bm_bist u_check (
+        .A_CLK      (macro_clk),
+        .A_MEN      (memory_enable),
+        .A_WEN      (write_enable),
+        .A_REN      (~write_enable),
+        .A_ADDR     (row),
+        .A_DIN      (din_voted[CODEWORD_WIDTH-1:DATA_WIDTH]),
+        .A_DLY      (1'b1),
+        .A_DOUT     (dout[CODEWORD_WIDTH-1:DATA_WIDTH]),
+        .A_BM       ({CHECK_WIDTH{1'b1}}),
+        .A_BIST_CLK (macro_clk),
+        .A_BIST_EN  (bist_enable),
+        .A_BIST_MEN (bist_men),
+        .A_BIST_WEN (bist_wen),
+        .A_BIST_REN (bist_ren),
+        .A_BIST_ADDR(bist_row),
+        .A_BIST_DIN ({CHECK_WIDTH{bist_data}}),
+        .A_BIST_BM  ({CHECK_WIDTH{1'b1}})
+    );
+
+endmodule
