@@ -28,10 +28,10 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 model:
-	$(MAKE) -C models run BUILD=$(CURDIR)/$(BUILD)/model
+	$(MAKE) -C models model BUILD=$(abspath $(BUILD))/model
 
 model-faults:
-	$(MAKE) -C models faults BUILD=$(CURDIR)/$(BUILD)/model
+	$(MAKE) -C models model-faults BUILD=$(abspath $(BUILD))/model
 
 # Flow
 synth:
