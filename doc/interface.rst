@@ -257,6 +257,11 @@ response credits as needed, so that the receive FIFO is empty. After the
 link reset is cleared, the chip grants 8 fresh request credits. The host
 grants its response credits again only after it has seen the first of these,
 so that no credit pulse reaches the chip while its link is still in reset.
+From the SPI frame that sets the link reset to the one that clears it, the
+host ignores ``TX_VALID`` and ``RX_CREDIT``, since a response or credit can
+still leave while the reset crosses into the link clock. The host must not
+set the link reset while BIST runs: a read held behind BIST is not yet in the
+pipeline that the reset clears, and would be answered after the restart.
 
 After ``RST_N`` rises, an SPI frame already in progress is ignored up to the
 next rise of ``SPI_CS_N``.

@@ -164,7 +164,11 @@ still open and which is not being granted in the same cycle. Its enabled
 bytes overwrite the entry's bytes and its enables are ORed in. Otherwise it
 takes a new entry at the tail. Because only the youngest entry of a word can
 take a merge, a write never merges into an entry older than a read of the
-same word, and a read never sees a younger write.
+same word, and a read never sees a younger write. The head takes no merge at
+all: outside a BIST hold it is granted in every cycle in which its lanes are
+open, so this costs nothing, and it keeps the grant off the merge path. The
+RMW and poison flags therefore matter only at the head. The merge compares
+the request with the queue as it stood at the start of the cycle.
 
 Head processing:
 
@@ -214,7 +218,13 @@ A scrub read with a correctable result loads the write-back register with
 the corrected 80-bit codeword from the decoder, rewinds the scrub pointer to
 the following word and discards the scrub reads still in flight, which are
 read again later. A traffic write to that word granted after the scrub read
-cancels the write-back. An uncorrectable scrub result is counted and left in
+cancels the write-back, whether the scrub read is still in stages 3 to 7 or
+its write-back is pending. No scrub read is granted while a write-back is
+pending. A pass is counted when the read of word 2,047 completes without
+being discarded, so a rewind across the wrap does not count twice. A BIST
+run drops a pending write-back, since BIST leaves every word at zero, and a
+merged write at the head is still granted during a BIST hold so that BIST
+never meets a half-done partial write. An uncorrectable scrub result is counted and left in
 place. The scrub pointer wraps after word 2,047, which counts one pass.
 
 Codes
