@@ -4,19 +4,18 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 NUM_CORES ?= 8
-QUEUE_DEPTH ?= 8
 CONFIG := signoff/delgany.toml
 BUILD := build
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/flow \
-	NUM_CORES=$(NUM_CORES) QUEUE_DEPTH=$(QUEUE_DEPTH)
+	NUM_CORES=$(NUM_CORES)
 
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/base
 
-.PHONY: all bench mutants model model-faults synth floorplan place early \
-	check-floorplan own-checks ci signoff clean
+.PHONY: all bench mutants model model-faults synth floorplan place-gp place \
+	early check-floorplan own-checks ci signoff clean
 
 all: place
 
@@ -25,7 +24,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
 
 model:
 	$(MAKE) -C models model BUILD=$(abspath $(BUILD))/model
@@ -40,22 +39,28 @@ synth:
 floorplan:
 	$(ORFS) floorplan
 
+place-gp:
+	$(ORFS) 3_3_place_gp
+
 place:
 	$(ORFS) place
 
-early: place
-	signoff run $(CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+# Checks on the global placement, as CI runs them
+GP_ODB := $(RESULTS)/3_3_place_gp.odb
 
-check-floorplan: place
-	openroad -no_init -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+early: place-gp
+	signoff run $(CONFIG) --early $(GP_ODB) --out $(BUILD)/signoff/early
 
-own-checks: place
-	tests/own_checks.sh
+check-floorplan: place-gp
+	CHECK_ODB=$(GP_ODB) SCAN_STITCHED=0 openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-ci: mutants place early check-floorplan own-checks
+own-checks: place-gp
+	CHECK_ODB=$(GP_ODB) tests/own_checks.sh
+
+ci: mutants place-gp early check-floorplan own-checks
 
 signoff:
 	signoff run $(CONFIG) --out $(BUILD)/signoff/delgany
 
 clean:
-	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model
+	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/own_checks

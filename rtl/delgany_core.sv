@@ -7,7 +7,7 @@
 module delgany_core
     import delgany_pkg::*;
 #(
-    parameter int QUEUE_DEPTH = 8
+    parameter int QUEUE_DEPTH = 4
 ) (
     // Request link
     input  logic        RX_CLK,

@@ -95,6 +95,7 @@ module delgany_tb;
     int generation_counter = 0;
     int request_index = 0;
     int responses_received = 0;
+    bit compare_data = 1;
 
     // Host request side
     request_t send_queue[$];
@@ -176,6 +177,10 @@ module delgany_tb;
     logic sck_drive = 1'b0;
     logic cs_drive = 1'b1;
     logic mosi_drive = 1'b0;
+    logic test_mode_drive = 1'b0;
+
+    // In test mode the link runs on CLK, and so does the host
+    wire host_clock = TEST_MODE ? CLK : RX_CLK;
 
     initial begin
         wait (clocks_started);
@@ -211,6 +216,10 @@ module delgany_tb;
 
     always @(posedge mosi_drive or negedge mosi_drive) begin
         SPI_MOSI = mosi_drive;
+    end
+
+    always @(posedge test_mode_drive or negedge test_mode_drive) begin
+        TEST_MODE = test_mode_drive;
     end
 
     // Noise on the link inputs stops at once
@@ -407,6 +416,9 @@ module delgany_tb;
         endfunction
 
         function automatic bit response_matches(expected_response entry, int w, response_t response);
+            if (!compare_data) begin
+                return entry.answered[w] && response.address == entry.address;
+            end
             if (!entry.answered[w] || response.address != entry.address || response.data != entry.data[w]) begin
                 return 0;
             end
@@ -459,7 +471,7 @@ module delgany_tb;
                 end
             end
             foreach (worlds[w]) begin
-                if (world_alive[w]) begin
+                if (world_alive[w] && compare_data) begin
                     if (response.status == STATUS_CORRECTED) begin
                         worlds[w].count_corrected(1, 1);
                     end
@@ -1351,14 +1363,14 @@ module delgany_tb;
             wait_credits();
 
             // Correctable: data and check nibbles of both codes, and one bit in each code
-            inject_write('h020, 8'hFF, random_word(), 0, 1);
-            inject_write('h040, 8'hFF, random_word(), 20, 23);
-            inject_write('h060, 8'hFF, random_word(), 64, 66);
-            inject_write('h080, 8'hFF, random_word(), 77, 79);
-            inject_write('h0A0, 8'hFF, random_word(), 70, 127);
-            inject_write('h0C0, 8'hFF, random_word(), 60, 9);
+            inject_write('h021, 8'hFF, random_word(), 0, 1);
+            inject_write('h042, 8'hFF, random_word(), 20, 23);
+            inject_write('h063, 8'hFF, random_word(), 64, 66);
+            inject_write('h081, 8'hFF, random_word(), 77, 79);
+            inject_write('h0A2, 8'hFF, random_word(), 70, 127);
+            inject_write('h0C3, 8'hFF, random_word(), 60, 9);
             inject_write('h0E0, 8'hFF, random_word(), 127, 43);
-            correctable = '{'h020, 'h040, 'h060, 'h080, 'h0A0, 'h0C0, 'h0E0};
+            correctable = '{'h021, 'h042, 'h063, 'h081, 'h0A2, 'h0C3, 'h0E0};
             foreach (correctable[i]) begin
                 send_read(correctable[i]);
                 send_read(correctable[i]);
@@ -1368,45 +1380,77 @@ module delgany_tb;
             csr_check(REG_CORRECTED);
             csr_check(REG_UNCORRECTABLE);
 
+            // Error values and places across both codes of the south banks,
+            // where any copy that decodes differently shows as a disagreement
+            for (int k = 0; k < 12; k++) begin
+                word = 'h1E2 + 4 * k + k % 2;
+                bit0 = rs_code::symbol_bit(k % 2, (k * 7) % 10) + k % 3;
+                bit1 = bit0 + 1 + (k / 3) % (3 - k % 3);
+                inject_write(word, 8'hFF, random_word(), bit0, bit1);
+                send_read(word);
+                send_write(word, 8'hFF, random_word());
+            end
+            wait_idle();
+
             // Partial writes correct the word they rewrite
-            inject_write('h100, 8'hFF, random_word(), 33, 34);
-            send_write('h100, 8'h0F, random_word());
-            send_read('h100);
-            inject_write('h120, 8'hFF, random_word(), 72, 73);
-            send_write('h120, 8'h00, random_word());
-            send_read('h120);
+            inject_write('h102, 8'hFF, random_word(), 33, 34);
+            send_write('h102, 8'h0F, random_word());
+            send_read('h102);
+            inject_write('h123, 8'hFF, random_word(), 72, 73);
+            send_write('h123, 8'h00, random_word());
+            send_read('h123);
             wait_idle();
 
             // Uncorrectable words, and partial writes to them
             data = random_word();
             uncorrectable_pair(data, bit0, bit1);
-            inject_write('h140, 8'hFF, data, bit0, bit1);
-            send_read('h140);
-            send_write('h140, 8'h0F, random_word());
-            send_read('h140);
-            send_write('h140, 8'h00, random_word());
-            send_read('h140);
-            send_write('h140, 8'hF0, random_word());
-            send_read('h140);
-            send_write('h140, 8'hFF, random_word());
-            send_read('h140);
+            inject_write('h141, 8'hFF, data, bit0, bit1);
+            send_read('h141);
+            send_write('h141, 8'h0F, random_word());
+            send_read('h141);
+            send_write('h141, 8'h00, random_word());
+            send_read('h141);
+            send_write('h141, 8'hF0, random_word());
+            send_read('h141);
+            send_write('h141, 8'hFF, random_word());
+            send_read('h141);
             data = random_word();
             uncorrectable_pair(data, bit0, bit1);
-            inject_write('h160, 8'hFF, data, bit0, bit1);
-            send_write('h160, 8'h80, random_word());
-            send_read('h160);
+            inject_write('h163, 8'hFF, data, bit0, bit1);
+            send_write('h163, 8'h80, random_word());
+            send_read('h163);
             wait_idle();
             csr_check(REG_CORRECTED);
             csr_check(REG_UNCORRECTABLE);
 
             // A partial write that carries an injection onto a poisoned word
-            inject_write('h160, 8'h01, random_word(), 5, 127);
-            send_read('h160);
+            inject_write('h163, 8'h01, random_word(), 5, 127);
+            send_read('h163);
+            // Errors that leave one syndrome zero, in the south banks. Bit 1
+            // of symbol p and bit 0 of symbol p + 1 give S0 = 3 and S1 = 0,
+            // and the same bit in two symbols gives S0 = 0 and S1 nonzero.
+            for (int code = 0; code < 2; code++) begin
+                word = 'h1A2 + code;
+                bit0 = rs_code::symbol_bit(code, 3 + 2 * code) + 1;
+                bit1 = rs_code::symbol_bit(code, 4 + 2 * code);
+                inject_write(word, 8'hFF, random_word(), bit0, bit1);
+                send_read(word);
+                word = 'h1C2 + code;
+                bit0 = rs_code::symbol_bit(code, 1 + 3 * code) + 2;
+                bit1 = rs_code::symbol_bit(code, 8 - code) + 2;
+                inject_write(word, 8'hFF, random_word(), bit0, bit1);
+                send_read(word);
+            end
+            wait_idle();
+            send_write('h1A2, 8'hFF, random_word());
+            send_write('h1A3, 8'hFF, random_word());
+            send_write('h1C2, 8'hFF, random_word());
+            send_write('h1C3, 8'hFF, random_word());
             // A wrong correction, which the code cannot tell from a right one
             data = random_word();
             if (miscorrected_pair(data, bit0, bit1)) begin
-                inject_write('h180, 8'hFF, data, bit0, bit1);
-                send_read('h180);
+                inject_write('h182, 8'hFF, data, bit0, bit1);
+                send_read('h182);
             end
             wait_idle();
             csr_check(REG_CORRECTED);
@@ -1414,9 +1458,9 @@ module delgany_tb;
             csr_check(REG_INJECT);
 
             // Scrub write-back: clean the uncorrectable words, leave correctable ones spread apart
-            send_write('h140, 8'hFF, random_word());
-            send_write('h160, 8'hFF, random_word());
-            send_write('h180, 8'hFF, random_word());
+            send_write('h141, 8'hFF, random_word());
+            send_write('h163, 8'hFF, random_word());
+            send_write('h182, 8'hFF, random_word());
             for (int i = 0; i < 6; i++) begin
                 word = 'h200 + 160 * i + $urandom_range(0, 3);
                 inject_write(word, 8'hFF, random_word(), 4 * $urandom_range(0, 19) + 1, 127);
@@ -1577,6 +1621,40 @@ module delgany_tb;
             clear_link_reset();
         endtask
 
+        task automatic switch_mode(bit test_mode);
+            monitor_enable = 0;
+            reset_drive = 1'b0;
+            reset_fall_time = $realtime;
+            forget_link();
+            reset_model();
+            #(RESET_MIN / 2.0);
+            test_mode_drive = test_mode;
+            #(RESET_MIN / 2.0);
+            monitor_enable = 1;
+            reset_drive = 1'b1;
+            reset_rise_time = $realtime;
+            credit_earliest = $realtime + (CLEAR_CYCLES - 1) * clk_period;
+        endtask
+
+        // The specification does not say how an SPI frame behaves in test
+        // mode, and reads return the capture bypass there (the scan path
+        // around the macros), so only the link itself is checked
+        task automatic test_mode_phase();
+            switch_mode(1);
+            compare_data = 0;
+            wait_credits();
+            random_base = 0;
+            random_span = 64;
+            random_write_percent = 40;
+            start_traffic(TRAFFIC_RANDOM);
+            #(3000.0);
+            stop_traffic();
+            wait_idle();
+            switch_mode(0);
+            compare_data = 1;
+            wait_credits();
+        endtask
+
         task automatic test_resets();
             int word;
             int offset;
@@ -1637,6 +1715,10 @@ module delgany_tb;
             stop_traffic();
             wait_idle();
 
+            // Test mode: the link on CLK and RST_N straight to every
+            // flip-flop. The mode changes only while RST_N is low.
+            test_mode_phase();
+
             // Every reset together at its minimum length, from a random start:
             // RST_N falls as SPI_CS_N cuts a frame, while the link reset is set
             for (int round = 0; round < 2; round++) begin
@@ -1690,7 +1772,10 @@ module delgany_tb;
                 // Reads wait for response credits while the host holds every request credit
                 tx_credit_hold = 1;
                 repeat (4) @(posedge RX_CLK);
-                stale_count = chip_response_credits + 9 + round;
+                // The transmit FIFO takes 8 reads and the queue (QUEUE_DEPTH 4)
+                // one or two more with both writes, so every request leaves the
+                // receive FIFO and the host gets all its request credits back.
+                stale_count = chip_response_credits + 9 + (round % 2);
                 for (int i = 0; i < stale_count; i++) begin
                     send_read(words[$urandom_range(0, 31)]);
                 end
@@ -1799,16 +1884,16 @@ module delgany_tb;
             // W1C status bits and counter clear, after a corrected and an uncorrectable read
             csr_write(REG_INJECT, 16'hFF40);
             #(COMMAND_LATENCY);
-            send_write('h050, 8'hFF, random_word());
+            send_write('h052, 8'hFF, random_word());
             wait_idle();
             data = random_word();
             uncorrectable_pair(data, bit0, bit1);
             csr_write(REG_INJECT, {1'b1, 7'(bit1), 1'b0, 7'(bit0)});
             #(COMMAND_LATENCY);
-            send_write('h051, 8'hFF, data);
+            send_write('h053, 8'hFF, data);
             wait_idle();
-            send_read('h050);
-            send_read('h051);
+            send_read('h052);
+            send_read('h053);
             wait_idle();
             csr_check(REG_STATUS);
             csr_check(REG_CORRECTED);
@@ -1825,11 +1910,17 @@ module delgany_tb;
             csr_write(REG_UNCORRECTABLE, 16'h8000);
             csr_check(REG_UNCORRECTABLE);
 
-            // SPI_CS_N rises right after a write: one write only
+            // SPI_CS_N rises right after a write: one write only. Reading
+            // every register again shows that no read wrote one.
             csr_write(REG_SCRATCH, 16'hC0DE);
             for (int address = 0; address < 16; address++) begin
                 csr_check(address);
             end
+            for (int address = REG_CTRL; address <= REG_STATUS; address++) begin
+                csr_check(address);
+            end
+            csr_check(REG_INJECT);
+            csr_check(REG_SCRATCH);
 
             // Bits after a write are ignored, and a frame cut short writes nothing
             spi_frame(1, REG_SCRATCH, 16'h0F0F, value, 0, 8, 0);
@@ -2044,8 +2135,8 @@ module delgany_tb;
             check_irq("after reset");
 
             // Corrected read: STATUS bit 1, IRQ only when enabled
-            inject_write('h070, 8'hFF, random_word(), 12, 13);
-            send_read('h070);
+            inject_write('h072, 8'hFF, random_word(), 12, 13);
+            send_read('h072);
             wait_idle();
             check_irq("corrected read, interrupt disabled");
             csr_write(REG_CTRL, registers.ctrl | 16'h0002);
@@ -2056,9 +2147,9 @@ module delgany_tb;
             // Uncorrectable found by a partial write alone
             data = random_word();
             uncorrectable_pair(data, bit0, bit1);
-            inject_write('h090, 8'hFF, data, bit0, bit1);
+            inject_write('h093, 8'hFF, data, bit0, bit1);
             check_irq("uncorrectable word stored, not read");
-            send_write('h090, 8'h01, random_word());
+            send_write('h093, 8'h01, random_word());
             wait_idle();
             check_irq("uncorrectable read of a partial write");
             csr_write(REG_CTRL, registers.ctrl & ~16'h0004);
@@ -2067,15 +2158,15 @@ module delgany_tb;
             check_irq("every interrupt enabled");
             csr_write(REG_STATUS, 16'h001E);
             check_irq("every bit cleared");
-            send_read('h090);
+            send_read('h093);
             wait_idle();
             check_irq("uncorrectable host read");
-            send_write('h090, 8'hFF, random_word());
+            send_write('h093, 8'hFF, random_word());
             csr_write(REG_STATUS, 16'h0004);
             check_irq("cleared after a full write");
 
             // The scrubber alone sets STATUS bit 1
-            inject_write('h0B0, 8'hFF, random_word(), 66, 127);
+            inject_write('h0B1, 8'hFF, random_word(), 66, 127);
             check_irq("correctable word stored, scrubber off");
             csr_write(REG_SCRUB_PASSES, 16'h0000);
             csr_write(REG_SCRUB, 16'h8000);
@@ -2087,7 +2178,7 @@ module delgany_tb;
                 fail("STATUS.corrected not set by a scrub write-back");
             end
             check_irq("after the scrub write-back");
-            send_read('h0B0);
+            send_read('h0B1);
             wait_idle();
             csr_write(REG_STATUS, 16'h0006);
             check_irq("all cleared");
@@ -2102,7 +2193,15 @@ module delgany_tb;
         clk_cycles++;
     end
 
-    always @(posedge RX_CLK) begin
+    // TX_CLK is the link clock inverted
+    always @(negedge host_clock) begin
+        #(INPUT_DELAY);
+        if (monitor_enable && TX_CLK !== 1'b1) begin
+            run.fail($sformatf("TX_CLK is %b half a cycle after the link clock fell", TX_CLK));
+        end
+    end
+
+    always @(posedge host_clock) begin
         rx_cycles++;
         if (measure) begin
             measure_cycles++;
@@ -2111,6 +2210,9 @@ module delgany_tb;
             end
         end
         #(INPUT_DELAY);
+        if (monitor_enable && TX_CLK !== 1'b0) begin
+            run.fail($sformatf("TX_CLK is %b after the link clock rose", TX_CLK));
+        end
 
         // Request beats
         if (link_junk) begin

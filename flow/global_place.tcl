@@ -1,0 +1,14 @@
+# Blocked square during global placement
+#
+# The global placer charges a hard placement blockage to every region as
+# fixed area, wherever the blockage lies, and then diverges. The blocked
+# square has no rows, so it stays empty without the blockage, which is lifted
+# here and put back by the check after placement.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        set ::blocked_square [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBlockage_destroy $blockage
+    }
+}

@@ -1,0 +1,9 @@
+# Signal layers and global-route capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Metal2 carries most pin access and Metal3 the local horizontals, so both
+# are derated harder than the upper layers to keep detailed routing short.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,9 @@
+run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+1,001,synthesis,,,,,,1084741,QUEUE_DEPTH 8; 88723 cells without ABC buffers
+2,001,synthesis,,,,,,920930,QUEUE_DEPTH 4; 74071 cells without ABC buffers
+3,002,floorplan,,,,,,1798778,even spines; copy regions at 60.0% (74% south and 34% north)
+4,003,detailed placement failed,-4.15,,,,,,one two-box region per copy; DPL-0017; WNS from the placer's timing mode
+5,003,global placement failed,,,,,,,one region per band with the blockage kept; GPL-0305
+6,003,detailed placement,-4.19,-10243.79,0.43,,,1849931,first legal placement; TEST_MODE setup still timed; placer congestion 1.28
+7,005,detailed placement,-3.81,-59.52,0.46,,,1861928,setup pass before legalization; CLK +0.05; WNS and TNS only on TX_CLK ports with the clock ideal; placer congestion 1.32
+8,005,detailed placement,-3.64,-59.52,0.36,,,1874242,clean run of the final flow; CLK +0.01; read capture +0.18; placer congestion 1.30
