@@ -392,3 +392,42 @@ With the 2:1 read-to-write mix both links carry 10 beats per three requests,
 so both run at full rate together. A stream of partial writes to distinct
 words alone needs 7 core cycles of head time per 7.05 cycles of link time,
 and runs just below full rate.
+
+Floorplan
+---------
+
+The core is a square of side S with its north-east S/3 square removed, so
+it is an L of area 8 S^2 / 9. The removed square carries a hard placement
+blockage and routing blockages on every layer, and the grid leaves it out.
+At QUEUE_DEPTH 4 the cells take 922,600 um2 and the macros 781,600 um2, so
+46% starting utilization asks for an L of 3.70 mm2, S = 2,041.6 um. S is set
+to 2,026.08 um, 67 steps of 30.24 um, which keeps sites, rows and tracks
+aligned to the core origin and gives 46.8%. The pad ring and its clearance
+take 362.88 um on each side, so the die is 2,751.84 um square.
+
+Four bank rows stand in the west column, each the data macro and the check
+macro side by side with a 40 um gap. From the north: row D (bank 0, R0, pins
+down), the north spine, row C (bank 1, MX, pins up), a 20 um gap, row B
+(bank 2, R0, pins down), the south spine, row A (bank 3, MX, pins up), and
+the south strip for the transmit link. The west strip holds the receive link.
+
+The spines are not equal. A copy's front end (queue, encoder, scheduler and
+south decoder with their voters) takes about 204,600 um2 after scan
+replacement and its north decoder about 51,900 um2, so the north spine is
+sized from the north decoders' area at a region density of 0.5 (389 um) and
+the south spine takes the rest (696 um). Each spine holds three bands, one
+per copy, 30.24 um apart (24 um of channel rounded to whole rows), and each
+band is an exclusive region. The south spine continues east under the
+removed square to the core's east edge.
+
+The pads follow the table in ``flow/pads.tsv``, from which the pad list and
+bond map (``pads.rst``) are generated. Each side holds 19 pads.
+
+Power grid
+~~~~~~~~~~
+
+A core ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, is fed by
+the five core supply pairs. Straps run 4 um wide on TopMetal1 (vertical) and
+5 um on TopMetal2 (horizontal) at a 75.6 um pitch over the Metal1 rails.
+Over each macro, 2 um Metal5 stripes every 12 um cross its Metal4 supply pins
+and join the TopMetal1 straps.

@@ -7,3 +7,4 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 6,003,detailed placement,-4.19,-10243.79,0.43,,,1849931,first legal placement; TEST_MODE setup still timed; placer congestion 1.28
 7,005,detailed placement,-3.81,-59.52,0.46,,,1861928,setup pass before legalization; CLK +0.05; WNS and TNS only on TX_CLK ports with the clock ideal; placer congestion 1.32
 8,005,detailed placement,-3.64,-59.52,0.36,,,1874242,clean run of the final flow; CLK +0.01; read capture +0.18; placer congestion 1.30
+9,006,detailed placement,-3.65,-59.52,0.66,,,1868151,commit ee7b15e in CI's clean clone; CLK-captured setup +0.24; read capture +0.17; TX_CLK ports only negative (ideal clocks)

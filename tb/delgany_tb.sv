@@ -1380,12 +1380,13 @@ module delgany_tb;
             csr_check(REG_CORRECTED);
             csr_check(REG_UNCORRECTABLE);
 
-            // Error values and places across both codes of the south banks,
-            // where any copy that decodes differently shows as a disagreement
-            for (int k = 0; k < 12; k++) begin
+            // An error at every symbol of both codes, in the south banks, with
+            // varied values. A copy that decodes differently shows as a
+            // disagreement.
+            for (int k = 0; k < 20; k++) begin
                 word = 'h1E2 + 4 * k + k % 2;
-                bit0 = rs_code::symbol_bit(k % 2, (k * 7) % 10) + k % 3;
-                bit1 = bit0 + 1 + (k / 3) % (3 - k % 3);
+                bit0 = rs_code::symbol_bit(k % 2, k / 2) + k % 3;
+                bit1 = bit0 + 1 + (k / 2) % (3 - k % 3);
                 inject_write(word, 8'hFF, random_word(), bit0, bit1);
                 send_read(word);
                 send_write(word, 8'hFF, random_word());

@@ -43,5 +43,5 @@ else
     expect fail floorplan_bad env CHECK_ODB="$work/bad.odb" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 fi
 
-echo "own checks: $passed passed, $failed failed"
+echo "checks: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -12,7 +12,7 @@ L-shaped core.
 
 <img src="doc/images/placed.png" width="360" alt="placed layout">
 
-The picture is the placed chip of run 7: the three copies' regions in red,
+The picture is the placed chip of run 9 (commit ee7b15e): the three copies' regions in red,
 blue and green across the two spines between the bank rows, the single logic
 in brown, and the blocked north-east square kept free for the next revision.
 
@@ -25,34 +25,47 @@ whole sign-off run are not done yet, so most sign-off checks stand open in
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, FIGURES_COMMIT |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles (RTL, unit bench; project check not built yet) | plan, unit bench |
-| BIST, all eight macros | under 12,000 cycles | 5,131 cycles (RTL) | bench `test=bist`, FIGURES_COMMIT |
-| testbench | all runs pass | 12 of 12 | `make bench`, FIGURES_COMMIT |
-| coverage | 90% lines and branches | 98.5% lines, 97.7% branches | `make mutants`, FIGURES_COMMIT |
-| mutants | 85% of 30, 70% of 20 in control | 70% and 70% (open) | `make mutants`, FIGURES_COMMIT |
-| synthesized cells | 62,000 planned, 93,000 allowed | PLACE_CELLS (QUEUE_DEPTH 4) | runs/001, run PLACE_RUN |
-| starting utilization on the L | 46% | PLACE_UTIL | run PLACE_RUN |
-| placed setup slack, slow corner, CLK | at least -0.43 ns (5% of the period) | PLACE_WNS | run PLACE_RUN, runs/005 |
-| SRAM path slack, slow corner | at least 0.5 ns | PLACE_SRAM (placement estimate) | run PLACE_RUN |
-| setup and hold, every mode and corner | no negative slack | not run | |
-| scan chain lengths | within 10% | not stitched yet | |
-| copy separation | at least 20 um | 30.24 um between bands | runs/002, `make check-floorplan` |
+| link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, runs/006 |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles in a unit bench of the RTL; the project's netlist check is not written yet | doc/plan.rst |
+| BIST, all eight macros | under 12,000 cycles | 5,131 cycles in RTL simulation; netlist simulation not run | bench `test=bist`, runs/006 |
+| testbench | every run passes | 12 of 12 | runs/006 |
+| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | runs/006 |
+| mutants | 85% of 30, 70% of 20 in control | 77% (open) and 70% | runs/006 |
+| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,526 as synthesized, 3,373 of them ABC buffers (open against the ceiling) | run 9, runs/001 |
+| starting utilization on the L | 46% | 46.8% | run 9, `make check-floorplan` |
+| placed setup slack at slow_1p08V_125C, paths captured by CLK | at least -0.43 ns | +0.24 ns (estimate, ideal clocks) | run 9, runs/005 |
+| placed setup slack, TX_CLK output ports | | -3.65 ns with ideal clocks, +1.70 ns with the link clocks propagated (estimate) | run 9, runs/005 |
+| placed hold slack, worst | | +0.66 ns (estimate, ideal clocks) | run 9 |
+| SRAM read capture slack at slow_1p08V_125C | at least 0.5 ns | +0.17 ns with a 0.6 ns macro clock lead (estimate; short of the target) | run 9, runs/005 |
+| SRAM address and write-data slack | at least 0.5 ns | +2.94 ns (estimate) | run 9 |
+| copy separation | at least 20 um | 26.5 um between the closest bands | run 9, `make check-floorplan` |
+| setup and hold in every mode and corner | no negative slack | not run | |
+| scan chain lengths | within 10% | chains not stitched yet | |
 | static IR drop | 3% per rail | not run | |
 
-Figures marked as placement estimates are taken before the clock tree, with
-placement parasitics and ideal clocks except where the run record says
-otherwise.
+Run 9 is the flow of commit ee7b15e, placed in a clean clone as CI places it
+and then through detailed placement; runs/006 is the sign-off bench run of the
+same commit with the testbench of the commit after it.
+
+Figures marked as estimates are taken before the clock tree, with placement
+parasitics, and rest on the macros' Liberty views at the slow corner.
 
 ## Open
 
 - Clock tree with the early macro branch, routing, GDS, scan stitching and
   the whole sign-off run in func, bist and shift.
 - Cell count: at QUEUE_DEPTH 4, the smallest accepted depth, the netlist is
-  far above the estimate of 31,000 cells, because every copy votes every
-  state bit of all three copies (runs/001).
-- Mutants: 21 of 30 caught. The survivors sit in test-mode paths, FIFO
-  parity, one decoder flag and a counter's upper bits (runs/006).
+  2.4 times the estimate of 31,000 cells and above the planned ceiling of
+  62,000, because every copy votes every state bit of all three copies
+  (runs/001). Sign-off's size check allows 93,000.
+- Routing congestion is not measured: the placer's estimate is 1.30, and
+  global route waits for the clock tree.
+- Mutants: 23 of 30 caught over all modules. The survivors sit in test-mode
+  paths, FIFO parity, a clock gate's test enable, a counter's bit 10 and an
+  SPI read after a write (runs/006).
+- SRAM read capture: +0.17 ns at placement with a 0.6 ns lead, against the
+  0.5 ns target. The early clock branch must lead by about 0.9 ns, the top
+  of the plan's budget, or the capture registers must move nearer the pins.
 - The project's own checks beyond the floorplan check (SRAM
   path slack, read latency in netlist simulation, upset injection, IR drop
   and current density, TopMetal2 spacing, clock slew) are not written yet.
