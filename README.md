@@ -58,6 +58,9 @@ parasitics, and rest on the macros' Liberty views at the slow corner.
   2.4 times the estimate of 31,000 cells and above the planned ceiling of
   62,000, because every copy votes every state bit of all three copies
   (runs/001). Sign-off's size check allows 93,000.
+- Scan capture between the clocks that share CLK in test (review case S5)
+  is constrained in mode shift but not timed yet, since that needs the clock
+  tree.
 - Routing congestion is not measured: the placer's estimate is 1.30, and
   global route waits for the clock tree.
 - Mutants: 23 of 30 caught over all modules. The survivors sit in test-mode
