@@ -70,14 +70,16 @@ First review
        access into a no-op with clean status.
      - BIST enable and run state are self-voting, each bank votes its own
        ``A_BIST_EN``, and BIST starts only on a keyed write.
-     - upset-injection simulation (not built yet)
+     - upset run ``upset_bist`` (``tb/run_upsets.sh``); bench ``spi``
+       (keyed write)
    * - R8
      - serious
      - An upset in the one CLK reset synchronizer resets all three copies;
        a ``SCAN_EN`` glitch does the same through the scan flops.
      - One synchronizer per copy, voted for the single logic; ``SCAN_EN``
        ANDed with ``TEST_MODE`` in each region.
-     - upset-injection simulation (not built yet)
+     - upset run ``upset_reset`` (``tb/run_upsets.sh``); bench ``resets``
+       (``SCAN_EN`` glitches)
    * - R9
      - serious
      - An upset on an empty ``rx_fifo``'s write pointer replays stale
@@ -85,7 +87,9 @@ First review
        stalls.
      - Self-voting pointers, synchronizers, counters and state; FIFO parity
        counted and raised on ``IRQ``.
-     - upset-injection simulation (not built yet)
+     - upset runs ``upset_fifo`` and ``upset_credit``
+       (``tb/run_upsets.sh``); ``upset_fifo`` fails on counts for
+       pointer copies 1 and 2
    * - R10
      - minor
      - An access one cycle before or after ``A_BIST_EN`` changes is

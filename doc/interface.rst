@@ -352,7 +352,7 @@ Counters saturate at 0xFFFF and any write to a counter clears it.
      - ``DISAGREE_SINGLE``
      - counter
      - 0
-     - the same for the self-voting registers of the single units
+     - the same for the self-voting registers of the single units and of the reset synchronizers' voters (for the voters on RX_CLK, in ``link_rx``, ``link_tx``, the FIFOs' RX_CLK sides and the link reset, the count is one for each change of a flag that reaches CLK, so two disagreements closer than about four CLK cycles may count once)
    * - 0x0B
      - ``SCRUB_PASSES``
      - counter

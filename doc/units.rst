@@ -386,8 +386,9 @@ rd_word[76:0], parity_error`` in RX_CLK, and ``disagree``.
 inject_arm, inject_bit0, inject_bit1`` out; ``event_corrected_a/b/c,
 event_uncorrectable_a/b/c, event_scrub_pass_a/b/c, event_inject_done_a/b/c,
 init_done_a/b/c`` in (voted inside), ``rx_parity_error`` (CLK),
-``tx_parity_toggle`` (RX_CLK toggle, synchronized inside), the disagreement
-flags of every unit, ``bist_start`` out (one-cycle pulse on the keyed write),
+``tx_parity_toggle`` and ``disagree_link_toggle`` (RX_CLK toggles,
+synchronized inside), ``disagree_reset`` (the core reset voter), the
+disagreement flags of every other unit, ``bist_start`` out (one-cycle pulse on the keyed write),
 ``bist_running, bist_done, bist_pass[7:0], bist_fail[7:0]`` in, ``irq`` out.
 
 ``bist_ctrl``: ``bist_start`` in; ``bist_hold`` out; ``idle_a/b/c`` in;

@@ -59,6 +59,8 @@ module csr (
     input  logic        disagree_tx_fifo,
     input  logic        disagree_bist,
     input  logic        disagree_spi,
+    input  logic        disagree_link_toggle,
+    input  logic        disagree_reset,
 
     // BIST
     output logic        bist_start,
@@ -425,6 +427,30 @@ module csr (
 
     assign spi_disagree_rise = spi_disagree_sync & ~spi_disagree_seen_q;
 
+    // Link disagreement crossing
+    // As with the parity toggle, the link reset clears the flag, so edges are
+    // ignored while it is set.
+    logic link_disagree_sync;
+    logic link_disagree_seen_q;
+    logic link_disagree_event;
+
+    sync_2ff u_link_disagree_sync (
+        .clk  (clk),
+        .rst_n(rst_n),
+        .d    (disagree_link_toggle),
+        .q    (link_disagree_sync)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            link_disagree_seen_q <= 1'b0;
+        end else begin
+            link_disagree_seen_q <= link_disagree_sync;
+        end
+    end
+
+    assign link_disagree_event = (link_disagree_sync ^ link_disagree_seen_q) & ~link_reset;
+
     // Event registers
     logic [1:0] corrected_q;
     logic [1:0] uncorrectable_q;
@@ -451,7 +477,7 @@ module csr (
                          | disagree_decode_north_a | disagree_decode_north_b | disagree_decode_north_c;
 
     assign single_differ = (|disagree_bank) | disagree_read_pipeline | disagree_rx_fifo | disagree_tx_fifo
-                         | disagree_bist | spi_disagree_rise
+                         | disagree_bist | spi_disagree_rise | link_disagree_event | disagree_reset
                          | toggle_seen_disagree | armed_disagree | bist_start_disagree
                          | ctrl_disagree | scrub_disagree | inject_disagree;
 

@@ -54,6 +54,9 @@ module delgany_core
     logic       scan_enable;
     logic       link_reset;
 
+    logic       core_reset_disagree;
+    logic       link_reset_disagree;
+
     clock_reset u_clock_reset (
         .CLK         (CLK),
         .RX_CLK      (RX_CLK),
@@ -71,7 +74,9 @@ module delgany_core
         .link_rst_n  (link_rst_n),
         .fifo_rst_n  (fifo_rst_n),
         .test_mode   (test_mode),
-        .scan_enable (scan_enable)
+        .scan_enable (scan_enable),
+        .core_reset_disagree(core_reset_disagree),
+        .link_reset_disagree(link_reset_disagree)
     );
 
     // Signals of the three copies
@@ -133,6 +138,8 @@ module delgany_core
     logic [83:0] rxq_word;
     logic        rx_parity_error;
     logic        disagree_rx_fifo;
+    logic        rx_link_disagree;
+    logic        rx_fifo_wr_disagree;
 
     link_rx u_link_rx (
         .clk        (rx_clk),
@@ -146,7 +153,7 @@ module delgany_core
         .wr_en      (rx_wr_en),
         .wr_word    (rx_wr_word),
         .wr_used    (rx_wr_used),
-        .disagree   ()
+        .disagree   (rx_link_disagree)
     );
 
     rx_fifo u_rx_fifo (
@@ -166,7 +173,8 @@ module delgany_core
         .parity_error(rx_parity_error),
         .test_mode   (test_mode),
         .scan_enable (scan_enable),
-        .disagree    (disagree_rx_fifo)
+        .disagree    (disagree_rx_fifo),
+        .wr_disagree (rx_fifo_wr_disagree)
     );
 
     // Transmit FIFO and link
@@ -180,6 +188,8 @@ module delgany_core
     logic        tx_parity_toggle;
     logic        disagree_tx_fifo;
     logic        disagree_read_pipeline;
+    logic        tx_link_disagree;
+    logic        tx_fifo_rd_disagree;
 
     tx_fifo u_tx_fifo (
         .wr_clk      (CLK),
@@ -195,7 +205,8 @@ module delgany_core
         .parity_error(tx_parity_error),
         .test_mode   (test_mode),
         .scan_enable (scan_enable),
-        .disagree    (disagree_tx_fifo)
+        .disagree    (disagree_tx_fifo),
+        .rd_disagree (tx_fifo_rd_disagree)
     );
 
     link_tx u_link_tx (
@@ -209,8 +220,26 @@ module delgany_core
         .tx_data      (TX_DATA),
         .tx_credit    (TX_CREDIT),
         .parity_toggle(tx_parity_toggle),
-        .disagree     ()
+        .disagree     (tx_link_disagree)
     );
+
+    // Link disagreement crossing
+    // A disagreement of the voters on RX_CLK (links, the FIFOs' RX_CLK sides
+    // and the link reset) lasts one RX_CLK cycle, so it toggles a flag that
+    // csr counts as one event per edge.
+    logic link_disagree;
+    logic link_disagree_toggle_q;
+
+    assign link_disagree = rx_link_disagree | tx_link_disagree | rx_fifo_wr_disagree
+                         | tx_fifo_rd_disagree | link_reset_disagree;
+
+    always_ff @(posedge rx_clk or negedge link_rst_n) begin
+        if (!link_rst_n) begin
+            link_disagree_toggle_q <= 1'b0;
+        end else begin
+            link_disagree_toggle_q <= link_disagree_toggle_q ^ link_disagree;
+        end
+    end
 
     // Copies: queue, encoder, scheduler and south decoder
     // Instances are named one by one, because the floorplan places them by
@@ -600,6 +629,8 @@ module delgany_core
         .disagree_tx_fifo       (disagree_tx_fifo),
         .disagree_bist          (disagree_bist),
         .disagree_spi           (disagree_spi),
+        .disagree_link_toggle   (link_disagree_toggle_q),
+        .disagree_reset         (core_reset_disagree),
         .bist_start             (bist_start),
         .bist_running           (bist_running),
         .bist_done              (bist_done),

@@ -29,8 +29,9 @@ module rx_fifo (
     input  logic        test_mode,
     input  logic        scan_enable,
 
-    // CLK side voters
-    output logic        disagree
+    // Voters of each side
+    output logic        disagree,
+    output logic        wr_disagree
 );
 
     localparam int DEPTH = 8;
@@ -55,6 +56,9 @@ module rx_fifo (
     logic       wr_remote_voted_n;
     logic       rd_remote_voted_n;
     logic       rd_reset_disagree;
+    logic       wr_reset_disagree;
+    logic       wr_gray_disagree;
+    logic       rd_seen_disagree;
     logic       wr_side_rst_n;
     logic       rd_side_rst_n;
 
@@ -74,15 +78,19 @@ module rx_fifo (
         );
     end
 
-    tmr_vote u_wr_reset_vote (
+    tmr_vote #(
+        .FULL_COMPARE(1'b1)
+    ) u_wr_reset_vote (
         .a       (wr_remote_rst_n[0]),
         .b       (wr_remote_rst_n[1]),
         .c       (wr_remote_rst_n[2]),
         .y       (wr_remote_voted_n),
-        .disagree()
+        .disagree(wr_reset_disagree)
     );
 
-    tmr_vote u_rd_reset_vote (
+    tmr_vote #(
+        .FULL_COMPARE(1'b1)
+    ) u_rd_reset_vote (
         .a       (rd_remote_rst_n[0]),
         .b       (rd_remote_rst_n[1]),
         .c       (rd_remote_rst_n[2]),
@@ -153,23 +161,25 @@ module rx_fifo (
     logic       wr_parity;
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_wr_gray_vote (
         .a       (wr_gray_q[0]),
         .b       (wr_gray_q[1]),
         .c       (wr_gray_q[2]),
         .y       (wr_gray),
-        .disagree()
+        .disagree(wr_gray_disagree)
     );
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_rd_seen_vote (
         .a       (rd_gray_seen[0]),
         .b       (rd_gray_seen[1]),
         .c       (rd_gray_seen[2]),
         .y       (rd_gray_synced),
-        .disagree()
+        .disagree(rd_seen_disagree)
     );
 
     assign wr_binary = gray_to_binary(wr_gray);
@@ -218,7 +228,8 @@ module rx_fifo (
     logic           pop_disagree;
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_rd_gray_vote (
         .a       (rd_gray_q[0]),
         .b       (rd_gray_q[1]),
@@ -228,7 +239,8 @@ module rx_fifo (
     );
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_wr_seen_vote (
         .a       (wr_gray_seen[0]),
         .b       (wr_gray_seen[1]),
@@ -237,7 +249,9 @@ module rx_fifo (
         .disagree(wr_seen_disagree)
     );
 
-    tmr_vote u_pop_vote (
+    tmr_vote #(
+        .FULL_COMPARE(1'b1)
+    ) u_pop_vote (
         .a       (pop_a),
         .b       (pop_b),
         .c       (pop_c),
@@ -266,5 +280,6 @@ module rx_fifo (
     assign parity_error = parity_error_q;
 
     assign disagree = rd_gray_disagree | wr_seen_disagree | pop_disagree | rd_reset_disagree;
+    assign wr_disagree = wr_gray_disagree | rd_seen_disagree | wr_reset_disagree;
 
 endmodule

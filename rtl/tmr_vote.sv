@@ -1,6 +1,7 @@
 // Bitwise majority of three copies
 module tmr_vote #(
-    parameter int WIDTH = 1
+    parameter int WIDTH        = 1,
+    parameter bit FULL_COMPARE = 1'b0
 ) (
     input  logic [WIDTH-1:0] a,
     input  logic [WIDTH-1:0] b,
@@ -14,6 +15,11 @@ module tmr_vote #(
     // Input a is the reading copy's own register. Each copy reports only
     // where its own copy lost the vote, so the three copies' flags together
     // see every single upset at a third of the cost of full comparison.
-    assign disagree = |(a ^ y);
+    // A voter of the single logic has no own copy and compares all three.
+    if (FULL_COMPARE) begin : g_full
+        assign disagree = |((a ^ b) | (b ^ c));
+    end else begin : g_own
+        assign disagree = |(a ^ y);
+    end
 
 endmodule

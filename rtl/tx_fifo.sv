@@ -26,8 +26,9 @@ module tx_fifo (
     input  logic        test_mode,
     input  logic        scan_enable,
 
-    // CLK side voters
-    output logic        disagree
+    // Voters of each side
+    output logic        disagree,
+    output logic        rd_disagree
 );
 
     localparam int DEPTH = 8;
@@ -52,6 +53,9 @@ module tx_fifo (
     logic       wr_remote_voted_n;
     logic       rd_remote_voted_n;
     logic       wr_reset_disagree;
+    logic       rd_reset_disagree;
+    logic       rd_gray_disagree;
+    logic       wr_seen_disagree;
     logic       wr_side_rst_n;
     logic       rd_side_rst_n;
 
@@ -71,7 +75,9 @@ module tx_fifo (
         );
     end
 
-    tmr_vote u_wr_reset_vote (
+    tmr_vote #(
+        .FULL_COMPARE(1'b1)
+    ) u_wr_reset_vote (
         .a       (wr_remote_rst_n[0]),
         .b       (wr_remote_rst_n[1]),
         .c       (wr_remote_rst_n[2]),
@@ -79,12 +85,14 @@ module tx_fifo (
         .disagree(wr_reset_disagree)
     );
 
-    tmr_vote u_rd_reset_vote (
+    tmr_vote #(
+        .FULL_COMPARE(1'b1)
+    ) u_rd_reset_vote (
         .a       (rd_remote_rst_n[0]),
         .b       (rd_remote_rst_n[1]),
         .c       (rd_remote_rst_n[2]),
         .y       (rd_remote_voted_n),
-        .disagree()
+        .disagree(rd_reset_disagree)
     );
 
     assign wr_side_rst_n = wr_rst_n & wr_remote_voted_n;
@@ -153,7 +161,8 @@ module tx_fifo (
     logic       rd_seen_disagree;
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_wr_gray_vote (
         .a       (wr_gray_q[0]),
         .b       (wr_gray_q[1]),
@@ -163,7 +172,8 @@ module tx_fifo (
     );
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_rd_seen_vote (
         .a       (rd_gray_seen[0]),
         .b       (rd_gray_seen[1]),
@@ -235,23 +245,25 @@ module tx_fifo (
     logic           parity_error_q;
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_rd_gray_vote (
         .a       (rd_gray_q[0]),
         .b       (rd_gray_q[1]),
         .c       (rd_gray_q[2]),
         .y       (rd_gray),
-        .disagree()
+        .disagree(rd_gray_disagree)
     );
 
     tmr_vote #(
-        .WIDTH(4)
+        .WIDTH       (4),
+        .FULL_COMPARE(1'b1)
     ) u_wr_seen_vote (
         .a       (wr_gray_seen[0]),
         .b       (wr_gray_seen[1]),
         .c       (wr_gray_seen[2]),
         .y       (wr_gray_synced),
-        .disagree()
+        .disagree(wr_seen_disagree)
     );
 
     assign rd_binary = gray_to_binary(rd_gray);
@@ -273,5 +285,6 @@ module tx_fifo (
     assign parity_error = parity_error_q;
 
     assign disagree = wr_gray_disagree | rd_seen_disagree | wr_reset_disagree | used_disagree;
+    assign rd_disagree = rd_gray_disagree | wr_seen_disagree | rd_reset_disagree;
 
 endmodule

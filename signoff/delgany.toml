@@ -76,6 +76,11 @@ reason = "tx_fifo parity errors as a toggle in RX_CLK, synchronized into csr"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.link_disagree_toggle_q"]
+reason = "disagreement of the link's voted registers as a toggle in RX_CLK, synchronized into csr for its counter"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_spi_slave.disagree"]
 reason = "registered disagreement flag of the SPI self-voting registers, a level synchronized into csr for its counter"
 
@@ -131,6 +136,11 @@ reason = "in TEST_MODE the reset synchronizers are bypassed and RST_N is every f
 [[inserted]]
 hold = { SCAN_EN = 0 }
 reason = "Scan flip-flops and chains are added after synthesis. The chains use the RX_DATA and TX_DATA pads, which keep their function while SCAN_EN is low."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, added where a chain passes from one clock branch to another; transparent while the launching branch is low, and read only through SCD in shift"
 
 # Power on the sustained workload, fed at the core supply pads
 [power]

@@ -544,4 +544,45 @@ package delgany_model;
         endfunction
     endclass
 
+    // Upset sites. The upset build binds an injector (upset_injector) into
+    // the bench, which flips the flip-flops of the requested site and
+    // answers. The signoff bench has no injector, so a run that asks for an
+    // upset there fails.
+    localparam int UPSET_QUEUE = 1;
+    localparam int UPSET_SCHEDULER = 2;
+    localparam int UPSET_DECODER = 3;
+    localparam int UPSET_RX_FRAME = 4;
+    localparam int UPSET_CSR_CTRL = 5;
+    localparam int UPSET_CORE_RESET = 6;
+    localparam int UPSET_LINK_RESET = 7;
+    localparam int UPSET_RX_FIFO_RESET = 8;
+    localparam int UPSET_TX_FIFO_RESET = 9;
+    localparam int UPSET_RX_WRITE_POINTER = 10;
+    localparam int UPSET_RX_READ_POINTER = 11;
+    localparam int UPSET_RX_POINTER_SYNC = 12;
+    localparam int UPSET_TX_WRITE_POINTER = 13;
+    localparam int UPSET_TX_READ_POINTER = 14;
+    localparam int UPSET_TX_USED = 15;
+    localparam int UPSET_RX_CREDIT = 16;
+    localparam int UPSET_TX_CREDIT = 17;
+    localparam int UPSET_BIST_ENABLE = 18;
+    localparam int UPSET_BIST_STATE = 19;
+    localparam int UPSET_RX_PARITY = 20;
+    localparam int UPSET_TX_PARITY = 21;
+
+    // Sites in the RX_CLK domain, flipped just after an RX_CLK edge
+    function automatic bit upset_on_link_clock(int site);
+        return site inside {UPSET_RX_FRAME, UPSET_LINK_RESET, UPSET_RX_WRITE_POINTER, UPSET_TX_READ_POINTER,
+                            UPSET_RX_CREDIT, UPSET_TX_CREDIT, UPSET_RX_PARITY};
+    endfunction
+
+    // Requests to the injector
+    int upset_site = 0;
+    int upset_copy = 0;
+    int upset_bit = 0;
+    int upset_requests = 0;
+    int upset_answers = 0;
+    string upset_place = "";
+    bit upset_missed = 0;
+
 endpackage

@@ -17,6 +17,11 @@ module delgany_tb;
     localparam int CLEAR_CYCLES = 1024;
     localparam int BIST_CYCLES_MAX = 12000;
 
+    // A copy rejoins on the next clock, so one upset gives a disagreement of
+    // a cycle or two, and a little more where it passes down a pipeline
+    localparam int UPSET_COUNT_MAX = 16;
+    localparam int UPSET_RESPONSES_MIN = 20;
+
     // We allow an SPI command this long to take effect in the core. The
     // specification gives no figure. The path is a toggle, a two-flop
     // synchronizer and a register, about 0.1 us.
@@ -178,6 +183,7 @@ module delgany_tb;
     logic cs_drive = 1'b1;
     logic mosi_drive = 1'b0;
     logic test_mode_drive = 1'b0;
+    logic scan_enable_drive = 1'b0;
 
     // In test mode the link runs on CLK, and so does the host
     wire host_clock = TEST_MODE ? CLK : RX_CLK;
@@ -220,6 +226,10 @@ module delgany_tb;
 
     always @(posedge test_mode_drive or negedge test_mode_drive) begin
         TEST_MODE = test_mode_drive;
+    end
+
+    always @(posedge scan_enable_drive or negedge scan_enable_drive) begin
+        SCAN_EN = scan_enable_drive;
     end
 
     // Noise on the link inputs stops at once
@@ -1458,6 +1468,14 @@ module delgany_tb;
             csr_check(REG_UNCORRECTABLE);
             csr_check(REG_INJECT);
 
+            // CORRECTED past 1,023, from one correctable word read again and again
+            inject_write('h7F5, 8'hFF, random_word(), 49, 50);
+            for (int i = 0; i < 1100; i++) begin
+                send_read('h7F5);
+            end
+            wait_idle();
+            csr_check(REG_CORRECTED);
+
             // Scrub write-back: clean the uncorrectable words, leave correctable ones spread apart
             send_write('h141, 8'hFF, random_word());
             send_write('h163, 8'hFF, random_word());
@@ -1715,6 +1733,22 @@ module delgany_tb;
             end
             stop_traffic();
             wait_idle();
+
+            // R8: SCAN_EN glitches with TEST_MODE low change nothing, and no
+            // voter sees its copies differ
+            start_traffic(TRAFFIC_RANDOM);
+            for (int round = 0; round < 20; round++) begin
+                #($urandom_range(50, 400) * 1.0);
+                scan_enable_drive = 1'b1;
+                #($urandom_range(1, 30) * 1.0);
+                scan_enable_drive = 1'b0;
+            end
+            stop_traffic();
+            wait_idle();
+            for (int address = REG_PARITY; address <= REG_DISAGREE_SINGLE; address++) begin
+                csr_check(address);
+            end
+            csr_check(REG_STATUS);
 
             // Test mode: the link on CLK and RST_N straight to every
             // flip-flop. The mode changes only while RST_N is low.
@@ -2186,6 +2220,234 @@ module delgany_tb;
             final_checks();
         endtask
 
+        // ------------------------------------------------------------------
+        // Upset runs. They need the injector, which only the upset build
+        // binds in (tb/run_upsets.sh).
+
+        // The injector flips the site just after the next edge of its clock
+        task automatic request_upset(int site, int copy, int position);
+            realtime deadline;
+            upset_site = site;
+            upset_copy = copy;
+            upset_bit = position;
+            upset_requests++;
+            deadline = $realtime + 200.0;
+            while (upset_answers != upset_requests && $realtime < deadline) begin
+                @(posedge CLK);
+            end
+            if (upset_answers != upset_requests) begin
+                fail("no upset injector answered: this run needs the upset build (tb/run_upsets.sh)");
+                finish_run();
+            end else if (upset_missed) begin
+                fail($sformatf("the upset at %s left the flip-flop unchanged", upset_place));
+            end else begin
+                note($sformatf("upset at %s", upset_place));
+            end
+        endtask
+
+        // Counter that must move. A copy that loses its reset resets its
+        // scheduler state, among others.
+        function automatic int upset_counter(int site);
+            case (site)
+                UPSET_QUEUE: return REG_DISAGREE_QUEUE;
+                UPSET_SCHEDULER, UPSET_CORE_RESET: return REG_DISAGREE_SCHED;
+                UPSET_DECODER: return REG_DISAGREE_DECODE;
+                UPSET_RX_PARITY, UPSET_TX_PARITY: return REG_PARITY;
+                default: return REG_DISAGREE_SINGLE;
+            endcase
+        endfunction
+
+        // The matching counter has moved, by a few counts at most, STATUS and
+        // IRQ show it, and everything clears again. A parity upset must not
+        // look like a disagreement, nor the other way round. Each upset gives
+        // one error at most, so that a run goes on to its other sites.
+        task automatic check_upset_registers(int site);
+            int wanted;
+            int limit;
+            int status_bit;
+            logic [15:0] status;
+            logic [15:0] count;
+            string counts;
+            string problems;
+            wanted = upset_counter(site);
+            limit = wanted == REG_PARITY ? 8 : UPSET_COUNT_MAX;
+            status_bit = wanted == REG_PARITY ? 3 : 4;
+            problems = "";
+            #(COMMAND_LATENCY);
+            spi_read(REG_STATUS, status);
+            if (!status[status_bit]) begin
+                problems = {problems, $sformatf(", STATUS %04h", status)};
+            end
+            if (status[7 - status_bit]) begin
+                problems = {problems, $sformatf(", STATUS %04h shows a %s", status,
+                                                status_bit == 3 ? "disagreement" : "parity error")};
+            end
+            if (IRQ !== 1'b1) begin
+                problems = {problems, $sformatf(", IRQ %b", IRQ)};
+            end
+            counts = "";
+            for (int address = REG_PARITY; address <= REG_DISAGREE_SINGLE; address++) begin
+                spi_read(address, count);
+                counts = {counts, $sformatf(" %02h:%0d", address, count)};
+                if (address == wanted && (count < 1 || count > limit)) begin
+                    problems = {problems, $sformatf(", register %02h counts %0d (1 to %0d expected)", address, count, limit)};
+                end else if ((address == REG_PARITY) != (wanted == REG_PARITY) && count != 0) begin
+                    problems = {problems, $sformatf(", register %02h counts %0d", address, count)};
+                end else if (count > UPSET_COUNT_MAX) begin
+                    problems = {problems, $sformatf(", register %02h counts %0d, so a copy did not rejoin", address, count)};
+                end
+                if (count != 0) begin
+                    csr_write(address, 16'h0000);
+                end
+            end
+            note($sformatf("counters after the upset:%s", counts));
+            if (problems != "") begin
+                fail($sformatf("upset at %s%s", upset_place, problems));
+            end
+            csr_write(REG_STATUS, 16'h0018);
+            check_irq("after the upset counts were cleared");
+        endtask
+
+        task automatic start_upset_run();
+            power_up();
+            wait_credits();
+            csr_write(REG_CTRL, 16'h001C);
+            check_irq("before any upset");
+            start_traffic(TRAFFIC_WORKLOAD);
+            #(2000.0);
+        endtask
+
+        // One upset with both links busy: every response checked, responses
+        // keep coming, and the matching counter moves
+        task automatic upset_in_traffic(int site, int copy);
+            int responses_before;
+            responses_before = responses_received;
+            request_upset(site, copy, $urandom_range(0, 4095));
+            #(2000.0);
+            if (responses_received - responses_before < UPSET_RESPONSES_MIN) begin
+                fail($sformatf("%0d responses in the 2 us after the upset at %s", responses_received - responses_before,
+                               upset_place));
+            end
+            check_upset_registers(site);
+        endtask
+
+        // R9 with the link idle: nothing replayed, no credit lost or gained
+        task automatic upset_when_idle(int site, int copy, int position);
+            int responses_before;
+            wait_idle();
+            responses_before = responses_received;
+            request_upset(site, copy, position);
+            #(2000.0);
+            if (responses_received != responses_before) begin
+                fail($sformatf("%0d responses with the link idle after the upset at %s", responses_received - responses_before,
+                               upset_place));
+            end
+            if (request_credits != REQUEST_CREDITS) begin
+                fail($sformatf("the host holds %0d request credits after the upset at %s", request_credits, upset_place));
+            end
+            check_upset_registers(site);
+            for (int i = 0; i < 12; i++) begin
+                send_read(random_address());
+                send_write(random_address(), 8'hFF, random_word());
+            end
+            wait_idle();
+        endtask
+
+        // A parity error in either FIFO, with the transmit FIFO full and the
+        // reads held. Only parity bits are flipped, so every request and
+        // response keeps its content.
+        task automatic upset_parity(int site);
+            block_reads();
+            if (site == UPSET_RX_PARITY) begin
+                for (int i = 0; i < 10; i++) begin
+                    send_read(filler_base + 64 + i);
+                end
+                wait_sent();
+                repeat (100) @(posedge CLK);
+            end
+            request_upset(site, 0, 0);
+            #(500.0);
+            release_reads();
+            wait_idle();
+            check_upset_registers(site);
+        endtask
+
+        // (a) triplicated and self-voting registers
+        task automatic test_upset_copy();
+            start_upset_run();
+            for (int copy = 0; copy < 3; copy++) begin
+                upset_in_traffic(UPSET_QUEUE, copy);
+                upset_in_traffic(UPSET_SCHEDULER, copy);
+                upset_in_traffic(UPSET_DECODER, copy);
+                upset_in_traffic(UPSET_RX_FRAME, copy);
+                upset_in_traffic(UPSET_CSR_CTRL, copy);
+            end
+            stop_traffic();
+            final_checks();
+        endtask
+
+        // (b) R8: reset synchronizers
+        task automatic test_upset_reset();
+            start_upset_run();
+            for (int copy = 0; copy < 3; copy++) begin
+                upset_in_traffic(UPSET_CORE_RESET, copy);
+                upset_in_traffic(UPSET_RX_FIFO_RESET, copy);
+                upset_in_traffic(UPSET_TX_FIFO_RESET, copy);
+                upset_in_traffic(UPSET_LINK_RESET, copy);
+            end
+            stop_traffic();
+            final_checks();
+        endtask
+
+        // (c) R9: FIFO pointers and their synchronizers, the write pointer of
+        // an empty receive FIFO, and parity in both FIFOs
+        task automatic test_upset_fifo();
+            start_upset_run();
+            for (int copy = 0; copy < 3; copy++) begin
+                upset_in_traffic(UPSET_RX_WRITE_POINTER, copy);
+                upset_in_traffic(UPSET_RX_READ_POINTER, copy);
+                upset_in_traffic(UPSET_RX_POINTER_SYNC, copy);
+                upset_in_traffic(UPSET_TX_WRITE_POINTER, copy);
+                upset_in_traffic(UPSET_TX_READ_POINTER, copy);
+            end
+            stop_traffic();
+            for (int copy = 0; copy < 3; copy++) begin
+                upset_when_idle(UPSET_RX_WRITE_POINTER, copy, $urandom_range(0, 3));
+            end
+            upset_parity(UPSET_TX_PARITY);
+            upset_parity(UPSET_RX_PARITY);
+            final_checks();
+        endtask
+
+        // (d) R9: request and response credit counts, and the transmit FIFO
+        // count that gives the scheduler its read credit
+        task automatic test_upset_credit();
+            start_upset_run();
+            for (int copy = 0; copy < 3; copy++) begin
+                upset_in_traffic(UPSET_RX_CREDIT, copy);
+                upset_in_traffic(UPSET_TX_CREDIT, copy);
+                upset_in_traffic(UPSET_TX_USED, copy);
+            end
+            stop_traffic();
+            for (int position = 0; position < 4; position++) begin
+                upset_when_idle(UPSET_RX_CREDIT, position % 3, position);
+            end
+            final_checks();
+        endtask
+
+        // (e) R7: BIST enable and run state
+        task automatic test_upset_bist();
+            start_upset_run();
+            for (int copy = 0; copy < 3; copy++) begin
+                upset_in_traffic(UPSET_BIST_ENABLE, copy);
+                upset_in_traffic(UPSET_BIST_STATE, copy);
+            end
+            csr_check(REG_BIST_CTRL);
+            csr_check(REG_BIST_RESULT);
+            stop_traffic();
+            final_checks();
+        endtask
+
     endclass
 
     bench_actions run = new();
@@ -2332,6 +2594,8 @@ module delgany_tb;
             watchdog_ns = 200000.0;
         end else if (test_name == "bist" || test_name == "spi" || test_name == "ecc") begin
             watchdog_ns = 600000.0;
+        end else if (test_name.substr(0, 4) == "upset") begin
+            watchdog_ns = 800000.0;
         end else begin
             watchdog_ns = 400000.0;
         end
@@ -2355,6 +2619,11 @@ module delgany_tb;
             "scrub": run.test_scrub();
             "random": run.test_random();
             "irq": run.test_irq();
+            "upset_copy": run.test_upset_copy();
+            "upset_reset": run.test_upset_reset();
+            "upset_fifo": run.test_upset_fifo();
+            "upset_credit": run.test_upset_credit();
+            "upset_bist": run.test_upset_bist();
             default: run.fail($sformatf("unknown test '%s'", test_name));
         endcase
         run.finish_run();

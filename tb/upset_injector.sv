@@ -1,0 +1,260 @@
+`timescale 1ns / 1ps
+
+// Single-event upsets for the upset build, bound into delgany_tb
+`define UPSET_FLIP(target) \
+    begin \
+        old_value = target; \
+        target = ~old_value; \
+        new_value = target; \
+    end
+
+`define CORE delgany_tb.dut.u_core
+
+module upset_injector;
+    import delgany_model::*;
+
+    int position;
+    logic old_value;
+    logic new_value;
+    logic [7:0] old_parity;
+    logic [7:0] new_parity;
+
+    // Flip just after the edge of the site's own clock, so that the wrong
+    // value stays for exactly one cycle unless the design keeps it
+    always @(posedge delgany_tb.CLK) begin
+        if (upset_answers != upset_requests && !upset_on_link_clock(upset_site)) begin
+            #1.0;
+            flip_core_site();
+            upset_answers = upset_requests;
+        end
+    end
+
+    always @(posedge delgany_tb.RX_CLK) begin
+        if (upset_answers != upset_requests && upset_on_link_clock(upset_site)) begin
+            #1.0;
+            flip_link_site();
+            upset_answers = upset_requests;
+        end
+    end
+
+    // CLK domain
+    task automatic flip_core_site();
+        old_value = 1'b0;
+        new_value = 1'b0;
+        case (upset_site)
+            UPSET_QUEUE: begin
+                position = upset_bit % $bits(`CORE.u_copy0.u_queue.state_q);
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_copy0.u_queue.state_q[position])
+                    1: `UPSET_FLIP(`CORE.u_copy1.u_queue.state_q[position])
+                    default: `UPSET_FLIP(`CORE.u_copy2.u_queue.state_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_copy%0d/u_queue state_q[%0d]", upset_copy, position);
+            end
+            UPSET_SCHEDULER: begin
+                position = upset_bit % $bits(`CORE.u_copy0.u_scheduler.state_q);
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_copy0.u_scheduler.state_q[position])
+                    1: `UPSET_FLIP(`CORE.u_copy1.u_scheduler.state_q[position])
+                    default: `UPSET_FLIP(`CORE.u_copy2.u_scheduler.state_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_copy%0d/u_scheduler state_q[%0d]", upset_copy, position);
+            end
+            UPSET_DECODER: begin
+                position = upset_bit % $bits(`CORE.u_decode_north0.state_q);
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_decode_north0.state_q[position])
+                    1: `UPSET_FLIP(`CORE.u_decode_north1.state_q[position])
+                    default: `UPSET_FLIP(`CORE.u_decode_north2.state_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_decode_north%0d state_q[%0d]", upset_copy, position);
+            end
+            UPSET_CSR_CTRL: begin
+                position = upset_bit % 5;
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_csr.u_ctrl.copy0_q[position])
+                    1: `UPSET_FLIP(`CORE.u_csr.u_ctrl.copy1_q[position])
+                    default: `UPSET_FLIP(`CORE.u_csr.u_ctrl.copy2_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_csr/u_ctrl copy%0d_q[%0d]", upset_copy, position);
+            end
+            UPSET_CORE_RESET: begin
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_clock_reset.g_core_reset[0].u_sync.stage2_q)
+                    1: `UPSET_FLIP(`CORE.u_clock_reset.g_core_reset[1].u_sync.stage2_q)
+                    default: `UPSET_FLIP(`CORE.u_clock_reset.g_core_reset[2].u_sync.stage2_q)
+                endcase
+                upset_place = $sformatf("u_core/u_clock_reset/g_core_reset[%0d].u_sync stage2_q", upset_copy);
+            end
+            UPSET_RX_FIFO_RESET: begin
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_rx_fifo.g_reset[0].u_rd_sync.stage2_q)
+                    1: `UPSET_FLIP(`CORE.u_rx_fifo.g_reset[1].u_rd_sync.stage2_q)
+                    default: `UPSET_FLIP(`CORE.u_rx_fifo.g_reset[2].u_rd_sync.stage2_q)
+                endcase
+                upset_place = $sformatf("u_core/u_rx_fifo/g_reset[%0d].u_rd_sync stage2_q", upset_copy);
+            end
+            UPSET_TX_FIFO_RESET: begin
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_tx_fifo.g_reset[0].u_wr_sync.stage2_q)
+                    1: `UPSET_FLIP(`CORE.u_tx_fifo.g_reset[1].u_wr_sync.stage2_q)
+                    default: `UPSET_FLIP(`CORE.u_tx_fifo.g_reset[2].u_wr_sync.stage2_q)
+                endcase
+                upset_place = $sformatf("u_core/u_tx_fifo/g_reset[%0d].u_wr_sync stage2_q", upset_copy);
+            end
+            UPSET_RX_READ_POINTER: begin
+                position = upset_bit % 4;
+                `UPSET_FLIP(`CORE.u_rx_fifo.rd_gray_q[upset_copy][position])
+                upset_place = $sformatf("u_core/u_rx_fifo rd_gray_q[%0d][%0d]", upset_copy, position);
+            end
+            UPSET_RX_POINTER_SYNC: begin
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_rx_fifo.g_cross[0].g_bit[1].u_wr_to_rd.stage2_q)
+                    1: `UPSET_FLIP(`CORE.u_rx_fifo.g_cross[1].g_bit[1].u_wr_to_rd.stage2_q)
+                    default: `UPSET_FLIP(`CORE.u_rx_fifo.g_cross[2].g_bit[1].u_wr_to_rd.stage2_q)
+                endcase
+                upset_place = $sformatf("u_core/u_rx_fifo/g_cross[%0d].g_bit[1].u_wr_to_rd stage2_q", upset_copy);
+            end
+            UPSET_TX_WRITE_POINTER: begin
+                position = upset_bit % 4;
+                `UPSET_FLIP(`CORE.u_tx_fifo.wr_gray_q[upset_copy][position])
+                upset_place = $sformatf("u_core/u_tx_fifo wr_gray_q[%0d][%0d]", upset_copy, position);
+            end
+            UPSET_TX_USED: begin
+                position = upset_bit % 4;
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_tx_fifo.u_used.copy0_q[position])
+                    1: `UPSET_FLIP(`CORE.u_tx_fifo.u_used.copy1_q[position])
+                    default: `UPSET_FLIP(`CORE.u_tx_fifo.u_used.copy2_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_tx_fifo/u_used copy%0d_q[%0d]", upset_copy, position);
+            end
+            UPSET_BIST_ENABLE: begin
+                `UPSET_FLIP(`CORE.u_bist_ctrl.bist_enable_q[upset_copy])
+                upset_place = $sformatf("u_core/u_bist_ctrl bist_enable_q[%0d]", upset_copy);
+            end
+            UPSET_BIST_STATE: begin
+                position = upset_bit % $bits(`CORE.u_bist_ctrl.u_state.copy0_q);
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_bist_ctrl.u_state.copy0_q[position])
+                    1: `UPSET_FLIP(`CORE.u_bist_ctrl.u_state.copy1_q[position])
+                    default: `UPSET_FLIP(`CORE.u_bist_ctrl.u_state.copy2_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_bist_ctrl/u_state copy%0d_q[%0d]", upset_copy, position);
+            end
+            // The parity bit of every transmit FIFO entry. Only the parity
+            // bit is flipped, so the response itself stays intact.
+            UPSET_TX_PARITY: begin
+                old_parity = {`CORE.u_tx_fifo.g_entry[7].entry_q[77], `CORE.u_tx_fifo.g_entry[6].entry_q[77],
+                              `CORE.u_tx_fifo.g_entry[5].entry_q[77], `CORE.u_tx_fifo.g_entry[4].entry_q[77],
+                              `CORE.u_tx_fifo.g_entry[3].entry_q[77], `CORE.u_tx_fifo.g_entry[2].entry_q[77],
+                              `CORE.u_tx_fifo.g_entry[1].entry_q[77], `CORE.u_tx_fifo.g_entry[0].entry_q[77]};
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[0].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[1].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[2].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[3].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[4].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[5].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[6].entry_q[77])
+                `UPSET_FLIP(`CORE.u_tx_fifo.g_entry[7].entry_q[77])
+                new_parity = {`CORE.u_tx_fifo.g_entry[7].entry_q[77], `CORE.u_tx_fifo.g_entry[6].entry_q[77],
+                              `CORE.u_tx_fifo.g_entry[5].entry_q[77], `CORE.u_tx_fifo.g_entry[4].entry_q[77],
+                              `CORE.u_tx_fifo.g_entry[3].entry_q[77], `CORE.u_tx_fifo.g_entry[2].entry_q[77],
+                              `CORE.u_tx_fifo.g_entry[1].entry_q[77], `CORE.u_tx_fifo.g_entry[0].entry_q[77]};
+                old_value = 1'b0;
+                new_value = new_parity == ~old_parity;
+                upset_place = "u_core/u_tx_fifo g_entry[0..7].entry_q[77] (parity)";
+            end
+            default: begin
+                upset_place = $sformatf("site %0d, which is not in the CLK domain", upset_site);
+            end
+        endcase
+        upset_missed = new_value === old_value;
+    endtask
+
+    // RX_CLK domain
+    task automatic flip_link_site();
+        old_value = 1'b0;
+        new_value = 1'b0;
+        case (upset_site)
+            UPSET_RX_FRAME: begin
+                position = upset_bit % 5;
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_link_rx.u_frame_reg.copy0_q[position])
+                    1: `UPSET_FLIP(`CORE.u_link_rx.u_frame_reg.copy1_q[position])
+                    default: `UPSET_FLIP(`CORE.u_link_rx.u_frame_reg.copy2_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_link_rx/u_frame_reg copy%0d_q[%0d]", upset_copy, position);
+            end
+            UPSET_LINK_RESET: begin
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_clock_reset.g_link_reset[0].u_sync.stage2_q)
+                    1: `UPSET_FLIP(`CORE.u_clock_reset.g_link_reset[1].u_sync.stage2_q)
+                    default: `UPSET_FLIP(`CORE.u_clock_reset.g_link_reset[2].u_sync.stage2_q)
+                endcase
+                upset_place = $sformatf("u_core/u_clock_reset/g_link_reset[%0d].u_sync stage2_q", upset_copy);
+            end
+            UPSET_RX_WRITE_POINTER: begin
+                position = upset_bit % 4;
+                `UPSET_FLIP(`CORE.u_rx_fifo.wr_gray_q[upset_copy][position])
+                upset_place = $sformatf("u_core/u_rx_fifo wr_gray_q[%0d][%0d]", upset_copy, position);
+            end
+            UPSET_TX_READ_POINTER: begin
+                position = upset_bit % 4;
+                `UPSET_FLIP(`CORE.u_tx_fifo.rd_gray_q[upset_copy][position])
+                upset_place = $sformatf("u_core/u_tx_fifo rd_gray_q[%0d][%0d]", upset_copy, position);
+            end
+            // Bits 4:1 hold the count of credits that the host holds
+            UPSET_RX_CREDIT: begin
+                position = 1 + upset_bit % 4;
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_link_rx.u_credit_reg.copy0_q[position])
+                    1: `UPSET_FLIP(`CORE.u_link_rx.u_credit_reg.copy1_q[position])
+                    default: `UPSET_FLIP(`CORE.u_link_rx.u_credit_reg.copy2_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_link_rx/u_credit_reg copy%0d_q[%0d]", upset_copy, position);
+            end
+            // Bits 4:0 hold the response credit count
+            UPSET_TX_CREDIT: begin
+                position = upset_bit % 5;
+                case (upset_copy)
+                    0: `UPSET_FLIP(`CORE.u_link_tx.u_state_reg.copy0_q[position])
+                    1: `UPSET_FLIP(`CORE.u_link_tx.u_state_reg.copy1_q[position])
+                    default: `UPSET_FLIP(`CORE.u_link_tx.u_state_reg.copy2_q[position])
+                endcase
+                upset_place = $sformatf("u_core/u_link_tx/u_state_reg copy%0d_q[%0d]", upset_copy, position);
+            end
+            UPSET_RX_PARITY: begin
+                old_parity = {`CORE.u_rx_fifo.g_entry[7].entry_q[84], `CORE.u_rx_fifo.g_entry[6].entry_q[84],
+                              `CORE.u_rx_fifo.g_entry[5].entry_q[84], `CORE.u_rx_fifo.g_entry[4].entry_q[84],
+                              `CORE.u_rx_fifo.g_entry[3].entry_q[84], `CORE.u_rx_fifo.g_entry[2].entry_q[84],
+                              `CORE.u_rx_fifo.g_entry[1].entry_q[84], `CORE.u_rx_fifo.g_entry[0].entry_q[84]};
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[0].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[1].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[2].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[3].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[4].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[5].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[6].entry_q[84])
+                `UPSET_FLIP(`CORE.u_rx_fifo.g_entry[7].entry_q[84])
+                new_parity = {`CORE.u_rx_fifo.g_entry[7].entry_q[84], `CORE.u_rx_fifo.g_entry[6].entry_q[84],
+                              `CORE.u_rx_fifo.g_entry[5].entry_q[84], `CORE.u_rx_fifo.g_entry[4].entry_q[84],
+                              `CORE.u_rx_fifo.g_entry[3].entry_q[84], `CORE.u_rx_fifo.g_entry[2].entry_q[84],
+                              `CORE.u_rx_fifo.g_entry[1].entry_q[84], `CORE.u_rx_fifo.g_entry[0].entry_q[84]};
+                old_value = 1'b0;
+                new_value = new_parity == ~old_parity;
+                upset_place = "u_core/u_rx_fifo g_entry[0..7].entry_q[84] (parity)";
+            end
+            default: begin
+                upset_place = $sformatf("site %0d, which is not in the RX_CLK domain", upset_site);
+            end
+        endcase
+        upset_missed = new_value === old_value;
+    endtask
+
+endmodule
+
+`undef UPSET_FLIP
+`undef CORE
+
+bind delgany_tb upset_injector u_upset_injector ();
