@@ -16,11 +16,21 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     if {[$box xMax] > $square_x0 && [$box yMax] > $square_y0} {
-        $inst setLocation [expr {$square_x0 - [$box dx]}] [$box yMin]
+        $inst setLocation [expr {$square_x0 - [$box getDX]}] [$box yMin]
         incr moved
     }
 }
 utl::info FLW 947 "$moved cells moved out of the blocked square"
+
+# Scan chains
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# Copies of the single logic's voted registers, 10 rows apart, so that
+# the detailed placer's swaps cannot bring them within 20 um
+source [file join [file dirname [info script]] copies.tcl]
+set spread [spread_copies $block 10 30]
+utl::info FLW 948 "$spread registers of the single logic had their copies spread"
+
 global_connect
 check_macros
 check_supplies

@@ -48,8 +48,9 @@ proc check_macros {} {
     set grid [[ord::get_db_tech] getManufacturingGrid]
     set square {}
     foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            set square [$blockage getBBox]
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && ($square eq "" || [$box getDY] > [$square getDY])} {
+            set square $box
         }
     }
     set faults {}
@@ -139,4 +140,46 @@ proc check_supplies {args} {
         utl::error FLW 944 "supplies: [llength $faults] faults"
     }
     utl::info FLW 945 "supplies: every supply pin connected"
+}
+
+# Cells that repair dropped into or across the blocked square are put just
+# below it, for the detailed placer to legalize. The row right below the
+# square has no VDD rail where it meets the square's edge, so it is kept
+# empty by a blockage of its own.
+proc clear_blocked_square {} {
+    set block [ord::get_db_block]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set square ""
+    set strip ""
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        if {[$box getDY] == $row_height} {
+            set strip $box
+        } else {
+            set square $box
+        }
+    }
+    if {$square eq ""} {
+        utl::error FLW 952 "the blocked square's placement blockage is missing"
+    }
+    set x0 [$square xMin]
+    set y0 [expr {[$square yMin] - $row_height}]
+    if {$strip eq ""} {
+        odb::dbBlockage_create $block $x0 $y0 [$square xMax] [$square yMin]
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore] || [$inst isFixed]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] > $x0 && [$box yMax] > $y0 && [$box xMin] < [$square xMax] && [$box yMin] < [$square yMax]} {
+            $inst setLocation [$box xMin] [expr {$y0 - 2 * [$box getDY]}]
+            incr moved
+        }
+    }
+    utl::info FLW 953 "$moved cells moved out of the blocked square and the row below it"
 }

@@ -1,3 +1,6 @@
+source [file join [file dirname [info script]] checks.tcl]
+clear_blocked_square
+
 # Cells added by repair join the copy region they were put in
 #
 # Buffers from timing repair belong to no group, and the detailed placer
