@@ -14,10 +14,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/base
 
-.PHONY: all bench mutants model model-faults synth floorplan place-gp place \
-	early check-floorplan own-checks ci signoff clean
+.PHONY: all bench mutants upsets model model-faults synth floorplan place-gp place \
+	cts grt route final gds early check-floorplan own-checks ci signoff clean
 
-all: place
+all: gds
 
 # Function
 bench:
@@ -25,6 +25,9 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/mutants
+
+upsets:
+	UPSET_BUILD=$(BUILD)/upsets tb/run_upsets.sh
 
 model:
 	$(MAKE) -C models model BUILD=$(abspath $(BUILD))/model
@@ -45,6 +48,25 @@ place-gp:
 place:
 	$(ORFS) place
 
+cts:
+	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+# The flow's GDS with the seal ring and density fill added
+GDS := $(BUILD)/gds/delgany.gds
+
+gds: final
+	mkdir -p $(BUILD)/gds
+	$(PYTHON_EXE) scripts/finish_gds.py $(RESULTS)/6_final.gds $(GDS)
+
 # Checks on the global placement, as CI runs them
 GP_ODB := $(RESULTS)/3_3_place_gp.odb
 
@@ -52,7 +74,7 @@ early: place-gp
 	signoff run $(CONFIG) --early $(GP_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place-gp
-	CHECK_ODB=$(GP_ODB) SCAN_STITCHED=0 openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	CHECK_ODB=$(GP_ODB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 own-checks: place-gp
 	CHECK_ODB=$(GP_ODB) tests/own_checks.sh

@@ -82,3 +82,25 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_detail_place.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree too. The flow's own repair
+# after the tree is replaced by the one in POST_CTS_TCL, which first reads
+# the constraints again with the tree built.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 50
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+# Decap cells break Metal1 rules beside routed pins, so the fill is plain.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# The flow's repair after global routing runs with both corners in one
+# session, where the forwarded TX_CLK takes the other corner's latency and
+# the repair chases misses that single-corner timing does not show. It is
+# left out; the last misses are repaired by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -153,16 +153,22 @@ if {$property eq "NULL"} {
     } else {
         note [format "starting utilization %.1f%% on the L, target %s%%" $starting $target]
     }
+    puts [format "FIGURE starting_utilization_pct %.1f" $starting]
 }
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isCore] || [$master isBlock]} {
         set placed_area [expr {$placed_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
 }
-note [format "cells and macros now take %.1f%% of the L (%.0f of %.0f um2)" \
-    [expr {100.0 * $placed_area / $l_area}] $placed_area $l_area]
+set utilization [expr {100.0 * $placed_area / $l_area}]
+note [format "cells and macros now take %.1f%% of the L (%.0f of %.0f um2), fill left out" \
+    $utilization $placed_area $l_area]
+puts [format "FIGURE utilization_l_pct %.1f" $utilization]
 
 # Pads on their sides
 set handle [open [file join $root flow pads.tsv]]
@@ -308,6 +314,74 @@ if {[dict size $regions] != 3 || [llength [concat {*}[dict values $regions]]] !=
     note "$members cells of the copies (group members and flip-flops) checked against their regions"
 }
 
+# Copy separation: the copies of every voted register at least 20 um
+# apart, edge to edge. The flow's copy_of tells which flip-flops are copies
+# of one register.
+source [file join $root flow copies.tcl]
+set copies {}
+foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+        set copy [copy_of [$inst getName]]
+        if {$copy ne ""} {
+            dict lappend copies [lindex $copy 0] [list [lindex $copy 1] $inst]
+        }
+    }
+}
+if {[dict size $copies] == 0} {
+    fault "no flip-flop is a copy of a voted register"
+}
+set odd_registers 0
+set close_registers 0
+set closest ""
+set closest_register ""
+foreach register [lsort [dict keys $copies]] {
+    set members [dict get $copies $register]
+    set numbers [lsort [lmap member $members {lindex $member 0}]]
+    if {$numbers ne {0 1 2}} {
+        incr odd_registers
+        if {$odd_registers <= 10} {
+            fault "register $register has copies [join $numbers {, }], not 0, 1 and 2"
+        }
+        continue
+    }
+    set gap ""
+    foreach first $members {
+        foreach second $members {
+            if {[lindex $first 0] >= [lindex $second 0]} {
+                continue
+            }
+            set a [[lindex $first 1] getBBox]
+            set b [[lindex $second 1] getBBox]
+            set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+            set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$gap eq "" || $distance < $gap} {
+                set gap $distance
+            }
+        }
+    }
+    if {$gap < 20 * $dbu} {
+        incr close_registers
+        if {$close_registers <= 10} {
+            fault "copies of $register are [um $gap] um apart, under 20"
+        }
+    }
+    if {$closest eq "" || $gap < $closest} {
+        set closest $gap
+        set closest_register $register
+    }
+}
+if {$odd_registers > 10} {
+    fault "[expr {$odd_registers - 10}] more registers without exactly three copies"
+}
+if {$close_registers > 10} {
+    fault "[expr {$close_registers - 10}] more registers with copies under 20 um apart"
+}
+if {$closest ne ""} {
+    note "[dict size $copies] voted registers, closest copies [um $closest] um apart ($closest_register)"
+    puts "FIGURE min_copy_separation_um [um $closest]"
+}
+
 # Signal layers
 set layer_order {}
 foreach layer [$tech getLayers] {
@@ -389,12 +463,16 @@ if {!$stitched} {
                     set driver [$iterm getInst]
                 }
             }
-            if {$driver eq ""} {
+            if {$driver eq "" || [[$driver getMaster] isPad]} {
                 break
             }
             if {[regexp {^sg13g2_s?df} [[$driver getMaster] getName]]} {
                 set source $driver
                 break
+            }
+            if {[string match sg13g2_dllrq* [[$driver getMaster] getName]]} {
+                set net [[$driver findITerm D] getNet]
+                continue
             }
             set inputs [lmap iterm [$driver getITerms] {
                 expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}

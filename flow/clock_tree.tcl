@@ -1,0 +1,197 @@
+# After the tree: propagated constraints, early macro branch, repair
+#
+# The flow skips its own repair after the tree (SKIP_CTS_REPAIR_TIMING), so
+# that the constraints can first be read again with the tree built: the
+# port budgets follow the tree and the macro pins lose their ideal lead.
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] copies.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set ::clock_tree_built 1
+if {[catch {read_sdc $::env(FLOW_SDC_FILE)} message]} {
+    utl::error FLW 978 "constraints with the tree: $message"
+}
+estimate_parasitics -placement
+
+# Latest rising arrival of CLK at a pin, at the slow corner
+proc clock_arrival {pin_name} {
+    sta::redirect_string_begin
+    set failed [catch {report_arrival -scene slow [get_pins $pin_name]} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        utl::error FLW 979 "no arrival at $pin_name: $message"
+    }
+    if {![regexp {\(CLK \^\) r [-0-9.]+:([-0-9.]+)} $text -> arrival]} {
+        utl::error FLW 972 "no CLK arrival at $pin_name: $text"
+    }
+    return $arrival
+}
+
+# The CLK tree, net by net from the root, with each net's depth
+proc tree_nets {block root_name} {
+    set depth [dict create $root_name 0]
+    set queue [list $root_name]
+    while {[llength $queue]} {
+        set queue [lassign $queue name]
+        set net [$block findNet $name]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set child [[$output getNet] getName]
+                    if {![dict exists $depth $child]} {
+                        dict set depth $child [expr {[dict get $depth $name] + 1}]
+                        lappend queue $child
+                    }
+                }
+            }
+        }
+    }
+    return $depth
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Register leaves of the CLK tree
+set tree [tree_nets $block $::macro_clock_root]
+set leaf_sum 0.0
+set leaf_count 0
+set index 0
+foreach inst [$block getInsts] {
+    if {![string match "sg13g2_sdfrbpq_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || ![dict exists $tree [$clock_net getName]]} {
+        continue
+    }
+    if {[incr index] % 16} {
+        continue
+    }
+    set leaf_sum [expr {$leaf_sum + [clock_arrival [$inst getName]/CLK]}]
+    incr leaf_count
+}
+set leaf_arrival [expr {$leaf_sum / $leaf_count}]
+utl::info FLW 973 [format "CLK register leaves: mean arrival %.3f ns over %d sampled flops, %d tree nets" \
+    $leaf_arrival $leaf_count [dict size $tree]]
+
+# Early branch
+#
+# Each bank gate is hung on the tree net whose predicted SRAM clock leads
+# the register leaves by 0.75 ns, the middle of the plan's 0.6 to 0.9 ns.
+# The prediction is the driver's arrival, 0.3 ns per mm of wire and the
+# gate itself; after each round the error seen at the SRAM pins corrects it.
+set target_lead 0.75
+set candidates {}
+dict for {name depth} $tree {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$depth == 0 || $driver eq "NULL" || [llength [$net getITerms]] > 8} {
+        continue
+    }
+    set inst [$driver getInst]
+    lassign [$inst getLocation] x y
+    set pin_name [$inst getName]/[[$driver getMTerm] getName]
+    lappend candidates [list $name $x $y [clock_arrival $pin_name]]
+}
+
+proc bank_lead {gate_name leaf_arrival} {
+    regexp {^(u_core/u_bank[0-3])/} $gate_name -> bank
+    set latest 0.0
+    foreach macro {u_data u_check} {
+        set latest [expr {max($latest, [clock_arrival $bank/$macro/A_CLK])}]
+    }
+    return [expr {$leaf_arrival - $latest}]
+}
+
+set bias [dict create]
+foreach gate_name $::macro_clock_gates {
+    dict set bias $gate_name 0.3
+}
+for {set round 0} {$round < 5} {incr round} {
+    foreach gate_name $::macro_clock_gates {
+        set gate [$block findInst $gate_name]
+        set clock_pin [$gate findITerm CLK]
+        if {[$clock_pin getNet] ne "NULL"} {
+            $clock_pin disconnect
+        }
+        lassign [$gate getLocation] gate_x gate_y
+        set best ""
+        set best_score ""
+        foreach candidate $candidates {
+            lassign $candidate name x y arrival
+            set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+            if {$distance > 1500.0} {
+                continue
+            }
+            set predicted [expr {$arrival + 0.0003 * $distance + [dict get $bias $gate_name]}]
+            set score [expr {abs($leaf_arrival - $predicted - $target_lead) + 0.0001 * $distance}]
+            if {$best_score eq "" || $score < $best_score} {
+                set best $candidate
+                set best_score $score
+                dict set predictions $gate_name $predicted
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 974 "no tree net within 1.5 mm of $gate_name"
+        }
+        $clock_pin connect [$block findNet [lindex $best 0]]
+        dict set chosen $gate_name [lindex $best 0]
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+    set settled 1
+    foreach gate_name $::macro_clock_gates {
+        set lead [bank_lead $gate_name $leaf_arrival]
+        set error [expr {$leaf_arrival - $lead - [dict get $predictions $gate_name]}]
+        dict set bias $gate_name [expr {[dict get $bias $gate_name] + $error}]
+        utl::info FLW 975 [format "round %d: %s on %s leads by %.3f ns" \
+            $round $gate_name [dict get $chosen $gate_name] $lead]
+        if {$lead < 0.6 || $lead > 0.9} {
+            set settled 0
+        }
+    }
+    if {$settled} {
+        break
+    }
+}
+if {!$settled} {
+    utl::warn FLW 976 "an SRAM clock lead is outside 0.6 to 0.9 ns"
+}
+
+# Timing repair with the tree
+repair_timing_helper
+clear_blocked_square
+detailed_placement
+
+# Copies moved by legalization
+for {set round 0} {$round < 5} {incr round} {
+    set gap [single_copy_gap $block]
+    utl::info FLW 977 [format "closest copies of a single-logic register: %.1f um" $gap]
+    if {$gap >= 20.0} {
+        break
+    }
+    spread_copies $block [expr {9 + 2 * $round}] 20
+    detailed_placement
+}
+check_placement -verbose
+global_connect
+check_supplies -grid
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,20 @@
+# Macro clock gates off the tree
+#
+# The tree builder would clock the bank gates, and so the SRAMs, at the
+# register leaves or later. Their CLK pins are taken off the clock net here
+# and hung on an early branch once the tree exists (clock_tree.tcl).
+set block [ord::get_db_block]
+set ::macro_clock_gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_core/u_bank[0-3]/u_clock_gate/u_cell$} [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    set ::macro_clock_root [[$clock_pin getNet] getName]
+    $clock_pin disconnect
+    lappend ::macro_clock_gates [$inst getName]
+}
+if {[llength $::macro_clock_gates] != 4} {
+    utl::error FLW 970 "found [llength $::macro_clock_gates] bank clock gates, not 4"
+}
+utl::info FLW 971 "bank clock gates taken off $::macro_clock_root until the tree is built"
