@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/base
 
 .PHONY: all bench mutants upsets model model-faults synth floorplan place-gp place \
-	cts grt route final gds early check-floorplan own-checks ci signoff clean
+	cts grt route final gds early check-floorplan own-checks own-final ci signoff clean
 
 all: gds
 
@@ -81,8 +81,27 @@ own-checks: place-gp
 
 ci: mutants place-gp early check-floorplan own-checks
 
-signoff:
-	signoff run $(CONFIG) --out $(BUILD)/signoff/delgany
+# Sign-off, then the project's own checks on the routed chip. Every step
+# runs; the target fails if any of them failed.
+SIM := $(BUILD)/sim
+
+signoff: gds
+	status=0; \
+	signoff run $(CONFIG) --out $(BUILD)/signoff/delgany || status=1; \
+	$(MAKE) --no-print-directory own-final || status=1; \
+	exit $$status
+
+own-final:
+	status=0; \
+	FINAL_GDS=$(GDS) SIGNOFF_OUT=$(BUILD)/signoff/delgany tests/own_checks.sh final || status=1; \
+	sim/netlist_sim.sh reset_outputs $(RESULTS)/6_final.v $(SIM)/reset_outputs || status=1; \
+	sim/netlist_sim.sh bist $(RESULTS)/6_final.v $(SIM)/bist || status=1; \
+	sim/netlist_sim.sh read_latency $(RESULTS)/6_final.v $(SIM)/read_latency || status=1; \
+	SCAN_ODB=$(RESULTS)/6_final.odb SCAN_OUT=$(SIM)/scan openroad -no_init -no_splash -exit sim/scan_chains.tcl || status=1; \
+	sim/netlist_sim.sh scan_shift $(RESULTS)/6_final.v $(SIM)/scan +chains=$(SIM)/scan/scan_lengths.txt || status=1; \
+	tests/sim_faults.sh $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(SIM) || status=1; \
+	$(MAKE) --no-print-directory upsets || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/own_checks

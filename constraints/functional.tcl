@@ -72,20 +72,18 @@ set_false_path -hold -from [get_clocks CLK] -to [get_clocks RX_CLK]
 set_false_path -hold -from [get_clocks SCK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCK]
 
-# Scan inputs across clocks
+# Scan inputs across the link and SPI clocks
 # A chain passes from one clock's flops to another's where the location
-# order demands it. Outside TEST_MODE every SCE is held low by its region's
-# AND with TEST_MODE, so no flop loads SCD, and the paths that reach an SCD
-# pin from another clock carry nothing. Paths into SCD within one clock stay
-# timed, for hold in shift.
+# order demands it. The bounds above already cover the pairs with CLK. The
+# link and SPI clocks meet nowhere else, so the paths from RX_CLK flops into
+# SCD pins of SCK flops (the only direction the stitched chains have) get the
+# same bound of one core period. Outside TEST_MODE every SCE is held low by
+# its region's AND with TEST_MODE, so these paths carry nothing.
 set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == SCD"]
 if {[llength $scan_inputs] > 0} {
-    foreach from_clock {CLK RX_CLK SCK} {
-        foreach to_clock {CLK RX_CLK SCK} {
-            if {$from_clock ne $to_clock} {
-                set_false_path -from [get_clocks $from_clock] -through $scan_inputs -to [get_clocks $to_clock]
-            }
-        }
+    foreach {from_clock to_clock} {RX_CLK SCK} {
+        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from_clock] -through $scan_inputs -to [get_clocks $to_clock]
+        set_false_path -hold -from [get_clocks $from_clock] -through $scan_inputs -to [get_clocks $to_clock]
     }
 }
 

@@ -3,7 +3,11 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Metal2 carries most pin access and Metal3 the local horizontals, so both
 # are derated harder than the upper layers to keep detailed routing short.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# ROUTING_ADJUSTMENTS (layer and value pairs) overrides them for a variant.
+set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+if {[info exists ::env(ROUTING_ADJUSTMENTS)] && $::env(ROUTING_ADJUSTMENTS) ne ""} {
+    set adjustments $::env(ROUTING_ADJUSTMENTS)
+}
+foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}

@@ -177,15 +177,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         lappend sequence [lindex $item 1]
     }
 
-    # No chain ends on a synchronizer's first stage
-    set last_group [lindex $sequence end]
-    if {[string match "*stage1_q*" [[lindex $last_group end] getName]]} {
-        for {set index [expr {[llength $last_group] - 2}]} {$index >= 0} {incr index -1} {
-            if {![string match "*stage1_q*" [[lindex $last_group $index] getName]]} {
-                set swap [lindex $last_group $index]
-                set last_group [lreplace $last_group $index $index [lindex $last_group end]]
-                set last_group [lreplace $last_group end end $swap]
-                lset sequence end $last_group
+    # No chain ends on a synchronizer's first stage, and none feeds a lockup
+    # latch, which would give the first stage a second load besides the
+    # second stage. Each clock net's run ends on another flop.
+    for {set group_index 0} {$group_index < [llength $sequence]} {incr group_index} {
+        set group_flops [lindex $sequence $group_index]
+        if {![string match "*stage1_q*" [[lindex $group_flops end] getName]]} {
+            continue
+        }
+        for {set index [expr {[llength $group_flops] - 2}]} {$index >= 0} {incr index -1} {
+            if {![string match "*stage1_q*" [[lindex $group_flops $index] getName]]} {
+                set swap [lindex $group_flops $index]
+                set group_flops [lreplace $group_flops $index $index [lindex $group_flops end]]
+                set group_flops [lreplace $group_flops end end $swap]
+                lset sequence $group_index $group_flops
                 break
             }
         }
