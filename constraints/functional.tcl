@@ -72,20 +72,15 @@ set_false_path -hold -from [get_clocks CLK] -to [get_clocks RX_CLK]
 set_false_path -hold -from [get_clocks SCK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCK]
 
-# Scan inputs across the link and SPI clocks
+# Scan chains between the link and SPI clocks
 # A chain passes from one clock's flops to another's where the location
 # order demands it. The bounds above already cover the pairs with CLK. The
-# link and SPI clocks meet nowhere else, so the paths from RX_CLK flops into
-# SCD pins of SCK flops (the only direction the stitched chains have) get the
-# same bound of one core period. Outside TEST_MODE every SCE is held low by
-# its region's AND with TEST_MODE, so these paths carry nothing.
-set scan_inputs [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*" *] -filter "lib_pin_name == SCD"]
-if {[llength $scan_inputs] > 0} {
-    foreach {from_clock to_clock} {RX_CLK SCK} {
-        set_max_delay $core_period -ignore_clock_latency -from [get_clocks $from_clock] -through $scan_inputs -to [get_clocks $to_clock]
-        set_false_path -hold -from [get_clocks $from_clock] -through $scan_inputs -to [get_clocks $to_clock]
-    }
-}
+# link and SPI clocks meet nowhere else, and the stitched chains pass only
+# from RX_CLK flops into SCD pins of SCK flops, which get the same bound of
+# one core period. Outside TEST_MODE every SCE is held low by its region's
+# AND with TEST_MODE, so these paths carry nothing.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_CLK] -to [get_clocks SCK]
+set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks SCK]
 
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound
 # into CLK counts from SCK falling, so it is the master's 35 ns plus 10 ns on

@@ -1,10 +1,18 @@
 #!/usr/bin/env bash
 # The project's own checks: each passes on the design and fails on a damaged copy
+#
+#   tests/own_checks.sh          on the global placement, as CI runs them
+#   tests/own_checks.sh final    also on the routed design and the sign-off outputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-odb=${CHECK_ODB:-build/flow/results/ihp-sg13g2/delgany/base/3_3_place_gp.odb}
-work=build/own_checks
+stage=${1:-placed}
+results=build/flow/results/ihp-sg13g2/delgany/base
+odb=${CHECK_ODB:-$results/3_3_place_gp.odb}
+final_odb=${FINAL_ODB:-$results/6_final.odb}
+final_gds=${FINAL_GDS:-$results/6_final.gds}
+signoff_out=${SIGNOFF_OUT:-build/signoff/delgany}
+work=${CHECK_WORK:-build/own_checks}
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
@@ -28,6 +36,25 @@ expect() {
     fi
 }
 
+# A failure that must name its cause
+expect_fault() {
+    local pattern=$1
+    local name=$2
+    shift 2
+    if "$@" > "$work/$name.log" 2>&1; then
+        echo "MISS $name: expected fail, got pass (see $work/$name.log)"
+        failed=$((failed + 1))
+    elif grep -qE -- "$pattern" "$work/$name.log"; then
+        echo "ok   $name (fail as expected)"
+        passed=$((passed + 1))
+    else
+        echo "MISS $name: failed without '$pattern' (see $work/$name.log)"
+        failed=$((failed + 1))
+    fi
+}
+
+openroad=(openroad -no_init -no_splash -exit)
+
 # Pad table against the pad top
 expect pass pad_table tclsh flow/pad_table.tcl check rtl/delgany.sv
 sed -e '/u_pad_tx_data3 /s/sg13g2_IOPadOut16mA/sg13g2_IOPadOut30mA/' rtl/delgany.sv > "$work/delgany_bad.sv"
@@ -41,6 +68,57 @@ else
     expect pass floorplan env CHECK_ODB="$odb" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
     expect pass damage env GOOD_ODB="$odb" BAD_ODB="$work/bad.odb" openroad -no_init -no_splash -exit tests/faults/damage_floorplan.tcl
     expect fail floorplan_bad env CHECK_ODB="$work/bad.odb" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+fi
+
+# Copy separation: copy 1 of a register moved beside copy 0
+if [ -f "$odb" ]; then
+    expect pass damage_copies env GOOD_ODB="$odb" BAD_ODB="$work/bad_copies.odb" "${openroad[@]}" tests/faults/damage_copies.tcl
+    expect_fault "FAIL copies of u_copy/" floorplan_copies env CHECK_ODB="$work/bad_copies.odb" SCAN_STITCHED=0 "${openroad[@]}" scripts/check_floorplan.tcl
+fi
+
+# TopMetal2 spacing on small drawn layouts
+for variant in good bad; do
+    expect pass "topmetal2_draw_$variant" "$PYTHON_EXE" tests/faults/topmetal2_layout.py "$variant" "$work/topmetal2_$variant.gds"
+done
+expect pass topmetal2 "$PYTHON_EXE" scripts/check_topmetal2.py "$work/topmetal2_good.gds"
+expect_fault "FIGURE tm2_wide_space_violations 2" topmetal2_bad "$PYTHON_EXE" scripts/check_topmetal2.py "$work/topmetal2_bad.gds"
+
+# IR drop and current density on small sign-off outputs over the real grid
+if [ -f "$odb" ]; then
+    for variant in good metal via feed place drop; do
+        expect pass "supply_case_$variant" env GOOD_ODB="$odb" CASE_OUT="$work/supply_$variant" CASE_VARIANT="$variant" \
+            "${openroad[@]}" tests/faults/supply_case.tcl
+    done
+    supply() {
+        env CHECK_ODB="$odb" SIGNOFF_OUT="$work/supply_$1" CHECK_CONFIG="$work/supply_$1/power.toml" "${openroad[@]}" scripts/check_supply.tcl
+    }
+    expect pass supply supply good
+    expect_fault "FAIL VDD: Metal1 0.44 um wide" supply_metal supply metal
+    expect_fault "FAIL VDD: Via1 array" supply_via supply via
+    expect_fault "FAIL VDD feed.*through the straps" supply_feed supply feed
+    expect_fault "lies on no ring of VDD" supply_place supply place
+    expect_fault "FAIL VDD drops 60.0 mV" supply_drop supply drop
+    expect_fault "ir/VDD.current.csv is missing" supply_missing env CHECK_ODB="$odb" SIGNOFF_OUT="$work/no_signoff" "${openroad[@]}" scripts/check_supply.tcl
+fi
+
+# SRAM paths without the sign-off parasitics
+expect_fault "parasitics/slow_1p08V_125C.spef is missing" sram_missing \
+    env CHECK_MODE=func CHECK_ODB="$odb" SIGNOFF_OUT="$work/no_signoff" "${openroad[@]}" scripts/check_sram_paths.tcl
+
+# The routed design and the sign-off outputs
+if [ "$stage" = final ]; then
+    expect pass floorplan_final env CHECK_ODB="$final_odb" "${openroad[@]}" scripts/check_floorplan.tcl
+    for mode in func bist; do
+        expect pass "sram_$mode" env CHECK_MODE="$mode" CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" "${openroad[@]}" scripts/check_sram_paths.tcl
+    done
+    expect pass supply_final env CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" "${openroad[@]}" scripts/check_supply.tcl
+    expect pass topmetal2_final "$PYTHON_EXE" scripts/check_topmetal2.py "$final_gds"
+
+    mkdir -p "$work/slow_signoff/parasitics"
+    expect pass damage_spef "$PYTHON_EXE" tests/faults/damage_spef.py "$signoff_out/parasitics/slow_1p08V_125C.spef" \
+        "$work/slow_signoff/parasitics/slow_1p08V_125C.spef" u_core/u_bank0/u_data
+    expect_fault "FAIL SRAM" sram_slow env CHECK_MODE=func CHECK_ODB="$final_odb" SIGNOFF_OUT="$work/slow_signoff" \
+        "${openroad[@]}" scripts/check_sram_paths.tcl
 fi
 
 echo "checks: $passed passed, $failed failed"
