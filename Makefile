@@ -79,7 +79,7 @@ check-floorplan: place-gp
 own-checks: place-gp
 	CHECK_ODB=$(GP_ODB) tests/own_checks.sh
 
-ci: mutants place-gp early check-floorplan own-checks
+ci: mutants upsets place-gp early check-floorplan own-checks
 
 # Sign-off, then the project's own checks on the routed chip. Every step
 # runs; the target fails if any of them failed.

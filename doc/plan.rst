@@ -431,3 +431,59 @@ the five core supply pairs. Straps run 4 um wide on TopMetal1 (vertical) and
 5 um on TopMetal2 (horizontal) at a 75.6 um pitch over the Metal1 rails.
 Over each macro, 2 um Metal5 stripes every 12 um cross its Metal4 supply pins
 and join the TopMetal1 straps.
+
+Copy separation
+~~~~~~~~~~~~~~~
+
+The copy bands keep the copies of the triplicated units at least 26.46 um
+apart. In the single logic the three flops of a self-voting register would
+otherwise sit side by side, so after global placement the copies of every
+such register (the ``tmr_reg`` flops, the generate loops over copies and the
+a/b/c synchronizers, as ``flow/copies.tcl`` lists them) are moved to open
+rows about their centre, ten rows apart or 57 um side by side. The detailed
+placer's swaps can pull them together again, so the check after detailed
+placement and after the tree spreads any register closer than 20 um once
+more. Run 12 ends with the closest copies 26.5 um apart.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin (``sg13g2_sdfrbpq_1``) after
+floorplanning, and the chains are stitched after global placement by
+``flow/scan_chains.tcl``. The flops are cut into a 4 x 4 array of cells of
+equal flop count, and chain i takes cell i, from ``RX_DATA[i]`` to a mux
+in front of the ``TX_DATA[i]`` pad. Within a cell the chain visits one clock
+net after another, falling-edge flops first, and a lockup latch
+(``sg13g2_dllrq_1``, transparent while the launching branch is low) sits
+wherever the net changes. No clock net's run ends on a synchronizer's first
+stage, so such a stage never drives a latch or a pad. Each region, the six
+copy bands and the single logic, has its own AND of ``SCAN_EN`` and
+``TEST_MODE`` for the SCE pins of its flops, and the single logic's AND also
+selects the output muxes.
+
+Run 12 has 6,529 scan flops in 16 chains of 408 or 409 flops with 72
+lockup latches. In ``func`` and ``bist`` every SCE is held low, so a chain
+link between two clocks carries nothing; it is still bounded like any other
+crossing of its clock pair.
+
+Clock tree
+----------
+
+The tree builder works to the kit's fanout limit of 8 (clusters of 8,
+buffers every 100 um). The SRAMs must be clocked ahead of the register
+leaves so that the read data, whose clock-to-output delay takes most of the
+cycle at the slow corner, is captured in the same cycle with 0.5 ns to
+spare. Before the tree
+is built the four bank clock gates are taken off the CLK net, and
+afterwards each gate is hung on the tree net whose predicted arrival makes
+its macros lead the mean register leaf by 0.75 ns. The prediction is
+corrected once from the arrivals seen at the macro pins. A_CLK and
+A_BIST_CLK of a bank share the gate's output. In run 12 the mean leaf
+arrival is 3.34 ns at the slow corner and the four banks lead by 0.76, 0.73,
+0.63 and 0.82 ns.
+
+RX_CLK has its own tree over both links' registers and the receive FIFO's
+gated entries. TX_CLK leaves through an inverter that the tree builder
+places as one of RX_CLK's sinks and an output pad of the same type as
+``TX_DATA``, so the forwarded clock follows the registers that launch the
+transmit data.

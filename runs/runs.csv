@@ -8,3 +8,6 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 7,005,detailed placement,-3.81,-59.52,0.46,,,1861928,setup pass before legalization; CLK +0.05; WNS and TNS only on TX_CLK ports with the clock ideal; placer congestion 1.32
 8,005,detailed placement,-3.64,-59.52,0.36,,,1874242,clean run of the final flow; CLK +0.01; read capture +0.18; placer congestion 1.30
 9,006,detailed placement,-3.65,-59.52,0.66,,,1868151,commit ee7b15e in CI's clean clone; CLK-captured setup +0.24; read capture +0.17; TX_CLK ports only negative (ideal clocks)
+10,007,detailed placement failed,,,,,,,scan chains stitched; a repair buffer in the row below the blocked square had no VDD rail; copies 0.0 um apart after the placer's swaps
+11,007,clock tree failed,,,,,,1887311,placement passes with copies 26.5 um apart; the tree step's own script failed (STA-0103); lockup latch nets named as their instances
+12,007,global route stopped,-1.31,-379.8,,57434,,1995109,clock tree with SRAM leads 0.63 to 0.82 ns; WNS and TNS at slow with one corner loaded; overflow after three iterations with clock NDRs off; stopped after 50 minutes of overflow iterations

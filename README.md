@@ -10,85 +10,88 @@ so an upset copy rejoins one clock later while traffic continues. The chip is
 built flat in IHP SG13G2 at 117.5 MHz: eight SRAM macros, 76 pads, an
 L-shaped core.
 
-<img src="doc/images/placed.png" width="360" alt="placed layout">
+<img src="doc/images/clock_tree.png" width="360" alt="layout after the clock tree">
 
-The picture is the placed chip of run 9 (commit ee7b15e): the three copies' regions in red,
-blue and green across the two spines between the bank rows, the single logic
-in brown, and the blocked north-east square kept free for the next revision.
+The picture is run 12 after the clock tree (commit 68e2c0b with the flow of
+the commits after it): the three copies' regions in red, blue and green
+across the two spines between the bank rows, the single logic in brown, and
+the blocked north-east square kept free for the next revision.
 
-**Status: not signed off.** The RTL, the testbench and the flow through
-detailed placement exist at full size. Clock tree, routing, GDS and the
-whole sign-off run are not done yet, so most sign-off checks stand open in
-`signoff/pending`.
+**Status: not signed off.** RTL, testbench, scan chains and the flow through
+the clock tree exist at full size. Global route overflows in the south
+spine (runs/007), so there is no routed database, no GDS and no whole
+sign-off run yet; those checks stand open in `signoff/pending`.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, runs/006 |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles in a unit bench of the RTL; the project's netlist check is not written yet | doc/plan.rst |
-| BIST, all eight macros | under 12,000 cycles | 5,131 cycles in RTL simulation; netlist simulation not run | bench `test=bist`, runs/006 |
-| testbench | every run passes | 12 of 12 | runs/006 |
-| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | runs/006 |
-| mutants | 85% of 30, 70% of 20 in control | 77% (open) and 70% | runs/006 |
-| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,526 as synthesized, 3,373 of them ABC buffers (open against the ceiling) | run 9, runs/001 |
-| starting utilization on the L | 46% | 46.8% | run 9, `make check-floorplan` |
-| placed setup slack at slow_1p08V_125C, paths captured by CLK | at least -0.43 ns | +0.24 ns (estimate, ideal clocks) | run 9, runs/005 |
-| placed setup slack, TX_CLK output ports | | -3.65 ns with ideal clocks, +1.70 ns with the link clocks propagated (estimate) | run 9, runs/005 |
-| placed hold slack, worst | | +0.66 ns (estimate, ideal clocks) | run 9 |
-| SRAM read capture slack at slow_1p08V_125C | at least 0.5 ns | +0.17 ns with a 0.6 ns macro clock lead (estimate; short of the target) | run 9, runs/005 |
-| SRAM address and write-data slack | at least 0.5 ns | +2.94 ns (estimate) | run 9 |
-| copy separation | at least 20 um | 26.5 um between the closest bands | run 9, `make check-floorplan` |
-| setup and hold in every mode and corner | no negative slack | not run | |
-| scan chain lengths | within 10% | chains not stitched yet | |
-| static IR drop | 3% per rail | not run | |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads, netlist simulation of run 12 after the tree | `sim/netlist_sim.sh read_latency` |
+| BIST, all eight macros | under 12,000 cycles | 5,133 cycles in netlist simulation of run 12 after the tree, all eight pass; 5,131 on the RTL | `sim/netlist_sim.sh bist`, bench `test=bist` |
+| no control output unknown after reset | four-state simulation | SPI_MISO is X while three status registers are read, 34 errors (open) | `sim/netlist_sim.sh reset_outputs`, run 12 after the tree |
+| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL | `make upsets` |
+| testbench | every run passes | 12 of 12 | `make bench` |
+| coverage | 90% of lines and branches | 98.6% lines, 98.7% branches | `make mutants` |
+| mutants | 85% of 30, 70% of 20 in control | 80% (open) and 70% | `make mutants` |
+| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,632 (sign-off's synth_cells, run 12; open against the ceiling) | runs/001, run 12 |
+| starting utilization on the L | 46% | 46.9% | run 12, `make check-floorplan` |
+| copy separation | at least 20 um | 26.46 um over all 1,601 voted registers | run 12 placed, `make check-floorplan` |
+| scan chain lengths | within 10% | 16 chains of 408 or 409 flops, 72 lockup latches | run 12 after the tree, `sim/scan_chains.tcl` |
+| scan shift through every chain | passes | all 16 chains pass at 25 MHz on run 12 after the tree | `sim/netlist_sim.sh scan_shift` |
+| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.63 to 0.82 ns, mean leaf 3.34 ns (slow) | run 12, runs/007 |
+| setup after the tree, slow_1p08V_125C, func | no negative slack | -1.31 ns (CLK), TNS -379.8 ns (estimate, placement parasitics) | run 12, runs/007 |
+| transmit ports after the tree | no negative slack | +0.99 ns (estimate) | run 12, runs/007 |
+| global route | no overflow | 57,434 after three iterations (open) | run 12, runs/007 |
+| setup and hold in every mode and corner, IR drop, DRC, LVS | sign-off | not run: no routed database | |
+| SRAM path slack, IR drop and current density, TopMetal2 spacing | own checks on the routed chip | written and shown to fail on bad inputs; not run on a routed chip | `make own-final` |
 
-Run 9 is the flow of commit ee7b15e, placed in a clean clone as CI places it
-and then through detailed placement; runs/006 is the sign-off bench run of the
-same commit with the testbench of the commit after it.
-
-Figures marked as estimates are taken before the clock tree, with placement
-parasitics, and rest on the macros' Liberty views at the slow corner.
+Run 12 is the flow of commit 68e2c0b's RTL with the scan and clock-tree
+scripts of the commits after it, stopped in global route. Figures marked as
+estimates use placement parasitics and the macros' Liberty views at the slow
+corner.
 
 ## Open
 
-- Clock tree with the early macro branch, routing, GDS, scan stitching and
-  the whole sign-off run in func, bist and shift.
+- Global route overflows in the south spine's copy bands, where each copy's
+  voters read the other two copies across the bands (runs/007). The
+  floorplan of the spine has to change before routing.
+- Setup after the tree misses by 1.31 ns on CLK and 0.82 ns on RX_CLK
+  (estimates, runs/007).
 - Cell count: at QUEUE_DEPTH 4, the smallest accepted depth, the netlist is
   2.4 times the estimate of 31,000 cells and above the planned ceiling of
   62,000, because every copy votes every state bit of all three copies
-  (runs/001). Sign-off's size check allows 93,000.
-- Scan capture between the clocks that share CLK in test (review case S5)
-  is constrained in mode shift but not timed yet, since that needs the clock
-  tree.
-- Routing congestion is not measured: the placer's estimate is 1.30, and
-  global route waits for the clock tree.
-- Mutants: 23 of 30 caught over all modules. The survivors sit in test-mode
-  paths, FIFO parity, a clock gate's test enable, a counter's bit 10 and an
-  SPI read after a write (runs/006).
-- SRAM read capture: +0.17 ns at placement with a 0.6 ns lead, against the
-  0.5 ns target. The early clock branch must lead by about 0.9 ns, the top
-  of the plan's budget, or the capture registers must move nearer the pins.
-- The project's own checks beyond the floorplan check (SRAM
-  path slack, read latency in netlist simulation, upset injection, IR drop
-  and current density, TopMetal2 spacing, clock slew) are not written yet.
+  (runs/001). Sign-off's size check allows 93,000 and passes.
+- The crossings check failed on run 12's netlist where two synchronizer
+  first stages fed a lockup latch. The stitcher is fixed, but not yet rerun.
+- In four-state netlist simulation three status registers read X after
+  reset, because the decoders capture the macro outputs before any read
+  (signoff/pending).
+- Mutants: 24 of 30 caught over all modules; the survivors are listed in
+  `tb/README.rst`.
+- Not done yet: the antenna diodes beside the SRAM pins, seal ring and fill
+  on a routed GDS, and the whole sign-off run.
 
 ## Build
 
 The project needs the installed `signoff` command (the sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Yosys with read_slang, OpenROAD, Verilator, KLayout, and rumur (Debian) for
-the protocol models.
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its
+Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 
 | command | what it does |
 | --- | --- |
 | `make bench` | lock, design and the twelve bench runs |
 | `make mutants` | the same with coverage and mutants |
 | `make model` | the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | the flow in build/flow |
+| `make upsets` | the five upset-injection runs on the RTL (`tb/run_upsets.sh`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in build/flow, stage by stage |
+| `make gds` | the flow's GDS with seal ring and density fill (`scripts/finish_gds.py`) |
+| `make signoff` | `signoff run` on the routed chip, then `make own-final` |
+| `make own-final` | the project's own checks on the routed chip: SRAM paths, supply, TopMetal2, netlist simulations (sim/), upsets |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make ci` | what `.ci/run` runs: all of the above but the models |
+| `make ci` | what `.ci/run` runs: mutants (with lock, design, bench and coverage), upsets, the flow to global placement, the early run, the floorplan check and the own checks on damaged inputs |
 
 `build/` is a link to a folder under /var/cache in a working checkout, and a
 plain folder elsewhere. The test command that CI runs is `bash .ci/run`.
@@ -105,4 +108,6 @@ plain folder elsewhere. The test command that CI runs is `bash .ci/run`.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, unit interfaces, design review, pad list |
 | `runs/` | table of runs and records of the runs that decided something |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks on the layout, and the GDS finishing |
+| `sim/` | the project's netlist simulations: scan chains and shift, BIST, read latency, outputs after reset |
+| `tests/` | the own checks' runs on damaged inputs (`own_checks.sh`, `sim_faults.sh`) |
