@@ -67,19 +67,20 @@ gds: final
 	mkdir -p $(BUILD)/gds
 	$(PYTHON_EXE) scripts/finish_gds.py $(RESULTS)/6_final.gds $(GDS)
 
-# Checks on the global placement, as CI runs them
-GP_ODB := $(RESULTS)/3_3_place_gp.odb
+# Checks on the detailed placement, as CI runs them. The copies of the
+# single logic are spread apart for the last time after legalization.
+PLACE_ODB := $(RESULTS)/3_place.odb
 
-early: place-gp
-	signoff run $(CONFIG) --early $(GP_ODB) --out $(BUILD)/signoff/early
+early: place
+	signoff run $(CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early
 
-check-floorplan: place-gp
-	CHECK_ODB=$(GP_ODB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+check-floorplan: place
+	CHECK_ODB=$(PLACE_ODB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
-own-checks: place-gp
-	CHECK_ODB=$(GP_ODB) tests/own_checks.sh
+own-checks: place
+	CHECK_ODB=$(PLACE_ODB) tests/own_checks.sh
 
-ci: mutants upsets place-gp early check-floorplan own-checks
+ci: mutants upsets place early check-floorplan own-checks
 
 # Sign-off, then the project's own checks on the routed chip. Every step
 # runs; the target fails if any of them failed.

@@ -116,7 +116,8 @@ Metal4). Every copy's voters read the other two copies, so the bands are
 crossed vertically by the state of all three copies, and copy 0 reaches
 copy 2 across copy 1's band; the bands are also packed to the region density
 of 0.5. A variant with lighter adjustments (Metal2 0.45, Metal3 0.35,
-Metal4 and Metal5 0.1) was still iterating when the session ended. The
+Metal4 and Metal5 0.1) iterated in the same way for 85 minutes and was
+stopped too. The
 next floorplan has to give the south spine's bands vertical capacity, for
 example narrower bands repeated so that the three copies alternate, or a
 lower region density there.

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/results/ihp-sg13g2/delgany/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/delgany/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/delgany/base/6_final.gds"
+gds = "build/gds/delgany.gds"
 
 # Modes
 [[mode]]

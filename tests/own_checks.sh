@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # The project's own checks: each passes on the design and fails on a damaged copy
 #
-#   tests/own_checks.sh          on the global placement, as CI runs them
+#   tests/own_checks.sh          on the detailed placement, as CI runs them
 #   tests/own_checks.sh final    also on the routed design and the sign-off outputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 stage=${1:-placed}
 results=build/flow/results/ihp-sg13g2/delgany/base
-odb=${CHECK_ODB:-$results/3_3_place_gp.odb}
+odb=${CHECK_ODB:-$results/3_place.odb}
 final_odb=${FINAL_ODB:-$results/6_final.odb}
 final_gds=${FINAL_GDS:-$results/6_final.gds}
 signoff_out=${SIGNOFF_OUT:-build/signoff/delgany}

@@ -91,7 +91,7 @@ Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 | `make own-final` | the project's own checks on the routed chip: SRAM paths, supply, TopMetal2, netlist simulations (sim/), upsets |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
-| `make ci` | what `.ci/run` runs: mutants (with lock, design, bench and coverage), upsets, the flow to global placement, the early run, the floorplan check and the own checks on damaged inputs |
+| `make ci` | what `.ci/run` runs: mutants (with lock, design, bench and coverage), upsets, the flow to detailed placement, the early run, the floorplan check and the own checks on damaged inputs |
 
 `build/` is a link to a folder under /var/cache in a working checkout, and a
 plain folder elsewhere. The test command that CI runs is `bash .ci/run`.
