@@ -487,3 +487,17 @@ gated entries. TX_CLK leaves through an inverter that the tree builder
 places as one of RX_CLK's sinks and an output pad of the same type as
 ``TX_DATA``, so the forwarded clock follows the registers that launch the
 transmit data.
+
+Seal ring and fill
+------------------
+
+The flow streams the routed database, and ``scripts/finish_gds.py`` adds
+the kit's seal ring and the density fill to the streamed chip's top cell,
+which sign-off allows in the GDS alone. The seal ring is generated at run
+time by the kit's own script and copied flat into the top cell. Fill is
+laid in tiles on a grid from the die corner: Activ and GatPoly blocks clear
+of every cell with devices, metal squares 1 um from drawn metal, an extra
+Metal1 pass between the rails, and TopMetal squares. Pads, pad fillers, bond
+pads and macros get no fill over their outlines on the layers they use.
+The script has only been run on a GDS streamed from a placed database, not
+on a routed chip.
