@@ -149,5 +149,5 @@ workload = "test=workload"
 # The feed points lie on the core ring opposite each pad's centre, VDD on the
 # outer ring and VSS on the inner one. They follow the pad table and the ring
 # of the power grid script, so they must move with either.
-sources.VDD = [["TopMetal1", 337.88, 1015.0], ["TopMetal2", 1750.0, 337.88], ["TopMetal1", 2323.24, 1645.0], ["TopMetal2", 1960.0, 2323.24], ["TopMetal2", 2170.0, 2323.24]]
-sources.VSS = [["TopMetal1", 352.88, 1120.0], ["TopMetal2", 1855.0, 352.88], ["TopMetal1", 2308.24, 1750.0], ["TopMetal2", 2065.0, 2308.24], ["TopMetal2", 2275.0, 2308.24]]
+sources.VDD = [["TopMetal1", 337.88, 1043.0], ["TopMetal2", 1806.0, 337.88], ["TopMetal1", 2413.96, 1697.0], ["TopMetal2", 2024.0, 2413.96], ["TopMetal2", 2242.0, 2413.96]]
+sources.VSS = [["TopMetal1", 352.88, 1152.0], ["TopMetal2", 1915.0, 352.88], ["TopMetal1", 2398.96, 1806.0], ["TopMetal2", 2133.0, 2398.96], ["TopMetal2", 2351.0, 2398.96]]
