@@ -69,6 +69,9 @@ corner.
   (signoff/pending).
 - Mutants: 24 of 30 caught over all modules; the survivors are listed in
   `tb/README.rst`.
+- The grid joins the core ring to the pad ring by straps only on the west
+  and east sides; the supply pads on the north and south reach the core
+  through the pad ring's own rails, which the supply check will fail.
 - Not done yet: the antenna diodes beside the SRAM pins, seal ring and fill
   on a routed GDS, and the whole sign-off run.
 
