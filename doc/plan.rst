@@ -491,13 +491,23 @@ transmit data.
 Seal ring and fill
 ------------------
 
-The flow streams the routed database, and ``scripts/finish_gds.py`` adds
-the kit's seal ring and the density fill to the streamed chip's top cell,
-which sign-off allows in the GDS alone. The seal ring is generated at run
-time by the kit's own script and copied flat into the top cell. Fill is
-laid in tiles on a grid from the die corner: Activ and GatPoly blocks clear
-of every cell with devices, metal squares 1 um from drawn metal, an extra
-Metal1 pass between the rails, and TopMetal squares. Pads, pad fillers, bond
-pads and macros get no fill over their outlines on the layers they use.
-The script has only been run on a GDS streamed from a placed database, not
-on a routed chip.
+The flow streams the chip without a seal ring or fill, and
+``scripts/finish_gds.py`` adds both to the top cell of the streamed GDS as
+flat shapes, so the database stays as routed. The seal ring is the kit's
+own, generated at the die size. Its inner edge lies 36.4 um inside the die
+edge and the bond pads start at 70 um, which leaves 33.6 um, and the script
+stops if anything comes within 5 um of the ring. Fill goes on the kit's
+filler datatypes in a grid from the die corner. Activ blocks and GatPoly
+bars at a 5 um step keep 1.6 um from every cell with devices. Metal1 to
+Metal5 get 3.2 um squares, then smaller squares (on Metal1, bars between
+the row rails), 1 um from drawn metal. TopMetal1 and TopMetal2 get 6.8 um
+squares 3.5 um from drawn metal. Macros and pad cells get no fill on the
+metals they use.
+
+The blocked square gets fill like the rest, because an 800 um density
+window over it would otherwise fall below the kit's 25% minimum on Activ
+and every metal. The fill is floating, and no cell, wire or grid enters the
+square; the fill can come out with the next revision's blocks. On a GDS
+streamed from the placed database the script meets every density rule of
+the kit (Activ 36.3%, GatPoly 16.7%, Metal2 36.4%, the narrowest margins).
+It has not run on a routed chip.

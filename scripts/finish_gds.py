@@ -255,7 +255,9 @@ def main():
                            "footprint": footprint.to_itype(dbu),
                            "clearance": um(fill_pass["clearance"]), "gap": um(fill_pass["gap"])})
 
-    # Free area of each group, in tiles
+    # Free area of each group, in tiles. The core's blocked square is filled
+    # like the rest, since an 800 um density window over it would otherwise
+    # miss the kit's 25% minimum on Activ and every metal.
     processor = tiling(layout, die)
     processor.input("free", free_area)
     top_feol = db.Region()

@@ -114,6 +114,12 @@ if [ "$stage" = final ]; then
     expect pass supply_final env CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" "${openroad[@]}" scripts/check_supply.tcl
     expect pass topmetal2_final "$PYTHON_EXE" scripts/check_topmetal2.py "$final_gds"
 
+    # GDS finishing on a missing input and with a bond pad moved into the seal ring
+    flow_gds=$results/6_final.gds
+    expect fail finish_gds_missing "$PYTHON_EXE" scripts/finish_gds.py "$work/none.gds" "$work/none_out.gds"
+    expect pass gds_damage "$PYTHON_EXE" tests/faults/damage_gds.py "$flow_gds" "$work/bad.gds"
+    expect fail finish_gds_bad "$PYTHON_EXE" scripts/finish_gds.py "$work/bad.gds" "$work/bad_out.gds"
+
     mkdir -p "$work/slow_signoff/parasitics"
     expect pass damage_spef "$PYTHON_EXE" tests/faults/damage_spef.py "$signoff_out/parasitics/slow_1p08V_125C.spef" \
         "$work/slow_signoff/parasitics/slow_1p08V_125C.spef" u_core/u_bank0/u_data

@@ -32,11 +32,11 @@ sign-off run yet; those checks stand open in `signoff/pending`.
 | no control output unknown after reset | four-state simulation | SPI_MISO is X while three status registers are read, 34 errors (open) | `sim/netlist_sim.sh reset_outputs`, run 12 after the tree |
 | upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL | `make upsets` |
 | testbench | every run passes | 12 of 12 | `make bench` |
-| coverage | 90% of lines and branches | 98.6% lines, 98.7% branches | `make mutants` |
-| mutants | 85% of 30, 70% of 20 in control | 80% (open) and 70% | `make mutants` |
+| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | `make mutants`, CI of commit 5a81ceb |
+| mutants | 85% of 30, 70% of 20 in control | 77% (open) and 70% | `make mutants`, CI of commit 5a81ceb |
 | synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,632 (sign-off's synth_cells, run 12; open against the ceiling) | runs/001, run 12 |
 | starting utilization on the L | 46% | 46.9% | run 12, `make check-floorplan` |
-| copy separation | at least 20 um | 26.46 um over all 1,601 voted registers | run 12 placed, `make check-floorplan` |
+| copy separation | at least 20 um | 26.46 um over all 1,601 voted registers (22.68 um in CI's placement of commit 5a81ceb) | run 12 placed, `make check-floorplan` |
 | scan chain lengths | within 10% | 16 chains of 408 or 409 flops, 72 lockup latches | run 12 after the tree, `sim/scan_chains.tcl` |
 | scan shift through every chain | passes | all 16 chains pass at 25 MHz on run 12 after the tree | `sim/netlist_sim.sh scan_shift` |
 | SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.63 to 0.82 ns, mean leaf 3.34 ns (slow) | run 12, runs/007 |
@@ -67,11 +67,18 @@ corner.
 - In four-state netlist simulation three status registers read X after
   reset, because the decoders capture the macro outputs before any read
   (signoff/pending).
-- Mutants: 24 of 30 caught over all modules; the survivors are listed in
-  `tb/README.rst`.
+- Mutants: 23 of 30 caught over all modules (CI of commit 5a81ceb); the
+  survivors are listed in `signoff/pending` and `tb/README.rst`.
 - The grid joins the core ring to the pad ring by straps only on the west
   and east sides; the supply pads on the north and south reach the core
   through the pad ring's own rails, which the supply check will fail.
+- The GDS finishing fills the blocked square too (floating fill only),
+  since a density window over it would otherwise miss the kit's minimum;
+  no cell, wire or grid enters it (doc/plan.rst).
+- On a GDS streamed from the placed database, sign-off's drc ran the main
+  deck, density and five of the extra decks clean after fill, but the
+  first extra deck had not finished after 180 minutes and was stopped.
+  The whole-die run time is a risk for the sign-off run.
 - Not done yet: the antenna diodes beside the SRAM pins, seal ring and fill
   on a routed GDS, and the whole sign-off run.
 
