@@ -347,7 +347,8 @@ Counters saturate at 0xFFFF and any write to a counter clears it.
      - ``DISAGREE_DECODE``
      - counter
      - 0
-     - the same for the six ``rs_decoder`` copies
+     - the same for the six ``rs_decoder`` copies, where the read capture
+       registers are compared only in a cycle in which they hold a read
    * - 0x0A
      - ``DISAGREE_SINGLE``
      - counter

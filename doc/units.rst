@@ -149,6 +149,10 @@ Parameters ``QUEUE_DEPTH`` (4 to 12) and ``COPY`` (0 to 2). Its whole state
      - in
      - 1
      - grant nothing new
+   * - ``bist_captured``
+     - in
+     - 1
+     - a BIST read is in the decoders' capture registers
    * - ``bist_expect``
      - in
      - 1
@@ -159,9 +163,9 @@ Parameters ``QUEUE_DEPTH`` (4 to 12) and ``COPY`` (0 to 2). Its whole state
      - the north decoders' registered results
    * - ``north_select``
      - out
-     - 1
-     - to ``u_decode_north<COPY>``: bank of the north group to decode in
-       stage 5 (0 = bank 0)
+     - 2
+     - to ``u_decode_north<COPY>``: bank of the north group whose read is
+       in stage 5 (bit 0 = bank 0, bit 1 = bank 1), or neither
    * - ``issue_north_q, issue_south_q``
      - out
      - 92
@@ -247,8 +251,14 @@ group inside ``core_copy``. Parameter ``COPY``.
      - voted write codeword of the group, for the capture bypass
    * - ``select``
      - in
+     - 2
+     - bank whose read is in stage 5, bit 1 upper and bit 0 lower, or
+       neither
+   * - ``bist_captured``
+     - in
      - 1
-     - bank to decode in stage 5, 1 = upper
+     - a BIST read is in the capture registers (its pins were valid two
+       cycles earlier)
    * - ``bist_expect``
      - in
      - 1
@@ -270,6 +280,16 @@ group inside ``core_copy``. Parameter ``COPY``.
 
 A BIST read whose pins are valid in cycle t is captured at the end of t+1,
 and ``mismatch`` shows it in cycle t+2.
+
+A group without a read in stage 5 decodes neither bank, so its selected
+word, syndromes and result all load zero. The copies of a capture register
+are compared only while ``select`` or ``bist_captured`` says that it holds a
+read. An idle capture holds a stale macro output that nothing uses, which is
+unknown in simulation until the bank is first read. Every other stage is
+compared in every cycle. ``bist_captured`` comes from a self-voting
+register pair in ``delgany_core`` (``u_bist_read``) that delays ``bist_ren``
+by two cycles, and its disagreement counts in ``DISAGREE_SINGLE`` with that
+of ``bist_ctrl``.
 
 ``sram_bank``
 -------------

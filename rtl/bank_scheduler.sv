@@ -31,8 +31,8 @@ module bank_scheduler
 
     input  logic [RESULT_WIDTH-1:0]          north_result,
     input  logic [RESULT_WIDTH-1:0]          south_result,
-    output logic                             north_select,
-    output logic                             south_select,
+    output logic [1:0]                       north_select,
+    output logic [1:0]                       south_select,
 
     input  logic [3:0]                       txq_used,
     input  logic                             link_reset,
@@ -293,13 +293,24 @@ module bank_scheduler
     end
 
     // Decoder bank select for stage 5
-    logic traffic_stage5;
+    // Each group's decoder takes the bank of its stage-5 read, and neither
+    // bank without one, so that the decode stages of an idle group hold zero.
+    // Traffic and scrub never meet in one group, so at most one bit of a
+    // group is set.
+    logic       traffic_stage5;
+    logic [3:0] read_stage5;
 
     assign traffic_stage5 = voted.traffic[5].respond | voted.traffic[5].rmw;
-    assign north_select = (traffic_stage5 & ~voted.traffic[5].addr[1]) ? voted.traffic[5].addr[0]
-                                                                       : voted.scrub[5].addr[0];
-    assign south_select = (traffic_stage5 & voted.traffic[5].addr[1]) ? voted.traffic[5].addr[0]
-                                                                      : voted.scrub[5].addr[0];
+
+    always_comb begin
+        for (int bank = 0; bank < 4; bank++) begin
+            read_stage5[bank] = (traffic_stage5 & (voted.traffic[5].addr[1:0] == 2'(bank)))
+                              | (voted.scrub[5].valid & (voted.scrub[5].addr[1:0] == 2'(bank)));
+        end
+    end
+
+    assign north_select = read_stage5[1:0];
+    assign south_select = read_stage5[3:2];
 
     // Registered outputs
     assign issue_north_q = own.issue_north;

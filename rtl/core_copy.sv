@@ -31,12 +31,13 @@ module core_copy
     input  logic [6:0]                               inject_bit0,
     input  logic [6:0]                               inject_bit1,
     input  logic                                     bist_hold,
+    input  logic                                     bist_captured,
     input  logic                                     bist_expect,
 
     input  logic [RESULT_WIDTH-1:0]                  north_result_a,
     input  logic [RESULT_WIDTH-1:0]                  north_result_b,
     input  logic [RESULT_WIDTH-1:0]                  north_result_c,
-    output logic                                     north_select,
+    output logic [1:0]                               north_select,
 
     output logic [ISSUE_WIDTH-1:0]                   issue_north_q,
     output logic [ISSUE_WIDTH-1:0]                   issue_south_q,
@@ -150,7 +151,7 @@ module core_copy
         .disagree(south_result_disagree)
     );
 
-    logic south_select;
+    logic [1:0] south_select;
 
     bank_scheduler u_scheduler (
         .clk                (clk),
@@ -201,21 +202,22 @@ module core_copy
     rs_decoder #(
         .COPY(COPY)
     ) u_decode_south (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .test_mode  (test_mode),
-        .state_a    (state_a[DECODER_LSB+:DECODER_STATE_WIDTH]),
-        .state_b    (state_b[DECODER_LSB+:DECODER_STATE_WIDTH]),
-        .state_c    (state_c[DECODER_LSB+:DECODER_STATE_WIDTH]),
-        .state_q    (decoder_state_q),
-        .dout_low   (dout_bank2),
-        .dout_high  (dout_bank3),
-        .din_group  (din_south),
-        .select     (south_select),
-        .bist_expect(bist_expect),
-        .result_q   (south_result_q),
-        .mismatch   (south_mismatch),
-        .disagree   (decoder_disagree)
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .test_mode    (test_mode),
+        .state_a      (state_a[DECODER_LSB+:DECODER_STATE_WIDTH]),
+        .state_b      (state_b[DECODER_LSB+:DECODER_STATE_WIDTH]),
+        .state_c      (state_c[DECODER_LSB+:DECODER_STATE_WIDTH]),
+        .state_q      (decoder_state_q),
+        .dout_low     (dout_bank2),
+        .dout_high    (dout_bank3),
+        .din_group    (din_south),
+        .select       (south_select),
+        .bist_captured(bist_captured),
+        .bist_expect  (bist_expect),
+        .result_q     (south_result_q),
+        .mismatch     (south_mismatch),
+        .disagree     (decoder_disagree)
     );
 
     assign disagree_decode = decoder_disagree | north_result_disagree | south_result_disagree;

@@ -95,7 +95,7 @@ module delgany_core
     logic [2:0]                     event_inject_done;
     logic [2:0]                     init_done;
     logic [2:0]                     idle;
-    logic [2:0]                     north_select;
+    logic [1:0]                     north_select  [3];
     logic [2:0]                     rxq_pop;
     logic [2:0]                     disagree_queue;
     logic [2:0]                     disagree_sched;
@@ -124,11 +124,13 @@ module delgany_core
     logic [8:0] bist_row;
     logic       bist_data;
     logic       bist_expect;
+    logic       bist_captured;
     logic       bist_running;
     logic       bist_done;
     logic [7:0] bist_pass;
     logic [7:0] bist_fail;
     logic       disagree_bist;
+    logic       bist_ctrl_disagree;
 
     // Receive link and FIFO
     logic        rx_wr_en;
@@ -269,6 +271,7 @@ module delgany_core
         .inject_bit0        (inject_bit0),
         .inject_bit1        (inject_bit1),
         .bist_hold          (bist_hold),
+        .bist_captured      (bist_captured),
         .bist_expect        (bist_expect),
         .north_result_a     (north_result[0]),
         .north_result_b     (north_result[1]),
@@ -318,6 +321,7 @@ module delgany_core
         .inject_bit0        (inject_bit0),
         .inject_bit1        (inject_bit1),
         .bist_hold          (bist_hold),
+        .bist_captured      (bist_captured),
         .bist_expect        (bist_expect),
         .north_result_a     (north_result[1]),
         .north_result_b     (north_result[2]),
@@ -367,6 +371,7 @@ module delgany_core
         .inject_bit0        (inject_bit0),
         .inject_bit1        (inject_bit1),
         .bist_hold          (bist_hold),
+        .bist_captured      (bist_captured),
         .bist_expect        (bist_expect),
         .north_result_a     (north_result[2]),
         .north_result_b     (north_result[0]),
@@ -395,61 +400,64 @@ module delgany_core
     rs_decoder #(
         .COPY(0)
     ) u_decode_north0 (
-        .clk        (CLK),
-        .rst_n      (core_rst_n[0]),
-        .test_mode  (test_mode),
-        .state_a    (north_state[0]),
-        .state_b    (north_state[1]),
-        .state_c    (north_state[2]),
-        .state_q    (north_state[0]),
-        .dout_low   (bank_dout[0]),
-        .dout_high  (bank_dout[1]),
-        .din_group  (bank_din_voted[0]),
-        .select     (north_select[0]),
-        .bist_expect(bist_expect),
-        .result_q   (north_result[0]),
-        .mismatch   (north_mismatch[0]),
-        .disagree   (disagree_decode_north[0])
+        .clk          (CLK),
+        .rst_n        (core_rst_n[0]),
+        .test_mode    (test_mode),
+        .state_a      (north_state[0]),
+        .state_b      (north_state[1]),
+        .state_c      (north_state[2]),
+        .state_q      (north_state[0]),
+        .dout_low     (bank_dout[0]),
+        .dout_high    (bank_dout[1]),
+        .din_group    (bank_din_voted[0]),
+        .select       (north_select[0]),
+        .bist_captured(bist_captured),
+        .bist_expect  (bist_expect),
+        .result_q     (north_result[0]),
+        .mismatch     (north_mismatch[0]),
+        .disagree     (disagree_decode_north[0])
     );
 
     rs_decoder #(
         .COPY(1)
     ) u_decode_north1 (
-        .clk        (CLK),
-        .rst_n      (core_rst_n[1]),
-        .test_mode  (test_mode),
-        .state_a    (north_state[1]),
-        .state_b    (north_state[2]),
-        .state_c    (north_state[0]),
-        .state_q    (north_state[1]),
-        .dout_low   (bank_dout[0]),
-        .dout_high  (bank_dout[1]),
-        .din_group  (bank_din_voted[0]),
-        .select     (north_select[1]),
-        .bist_expect(bist_expect),
-        .result_q   (north_result[1]),
-        .mismatch   (north_mismatch[1]),
-        .disagree   (disagree_decode_north[1])
+        .clk          (CLK),
+        .rst_n        (core_rst_n[1]),
+        .test_mode    (test_mode),
+        .state_a      (north_state[1]),
+        .state_b      (north_state[2]),
+        .state_c      (north_state[0]),
+        .state_q      (north_state[1]),
+        .dout_low     (bank_dout[0]),
+        .dout_high    (bank_dout[1]),
+        .din_group    (bank_din_voted[0]),
+        .select       (north_select[1]),
+        .bist_captured(bist_captured),
+        .bist_expect  (bist_expect),
+        .result_q     (north_result[1]),
+        .mismatch     (north_mismatch[1]),
+        .disagree     (disagree_decode_north[1])
     );
 
     rs_decoder #(
         .COPY(2)
     ) u_decode_north2 (
-        .clk        (CLK),
-        .rst_n      (core_rst_n[2]),
-        .test_mode  (test_mode),
-        .state_a    (north_state[2]),
-        .state_b    (north_state[0]),
-        .state_c    (north_state[1]),
-        .state_q    (north_state[2]),
-        .dout_low   (bank_dout[0]),
-        .dout_high  (bank_dout[1]),
-        .din_group  (bank_din_voted[0]),
-        .select     (north_select[2]),
-        .bist_expect(bist_expect),
-        .result_q   (north_result[2]),
-        .mismatch   (north_mismatch[2]),
-        .disagree   (disagree_decode_north[2])
+        .clk          (CLK),
+        .rst_n        (core_rst_n[2]),
+        .test_mode    (test_mode),
+        .state_a      (north_state[2]),
+        .state_b      (north_state[0]),
+        .state_c      (north_state[1]),
+        .state_q      (north_state[2]),
+        .dout_low     (bank_dout[0]),
+        .dout_high    (bank_dout[1]),
+        .din_group    (bank_din_voted[0]),
+        .select       (north_select[2]),
+        .bist_captured(bist_captured),
+        .bist_expect  (bist_expect),
+        .result_q     (north_result[2]),
+        .mismatch     (north_mismatch[2]),
+        .disagree     (disagree_decode_north[2])
     );
 
     // Banks 0 and 1 form the north group, 2 and 3 the south group
@@ -675,7 +683,27 @@ module delgany_core
         .pass            (bist_pass),
         .fail            (bist_fail),
         .bist_pass_pin   (BIST_PASS),
-        .disagree        (disagree_bist)
+        .disagree        (bist_ctrl_disagree)
     );
+
+    // BIST reads in the decoders
+    // A read whose BIST pins are valid in cycle t is held in the capture
+    // registers in t+2, and only then may the decoders compare their copies
+    // of it.
+    logic bist_read_pins_q;
+    logic bist_read_disagree;
+
+    tmr_reg #(
+        .WIDTH      (2),
+        .RESET_VALUE(2'b00)
+    ) u_bist_read (
+        .clk     (CLK),
+        .rst_n   (single_rst_n),
+        .d       ({bist_read_pins_q, bist_ren}),
+        .q       ({bist_captured, bist_read_pins_q}),
+        .disagree(bist_read_disagree)
+    );
+
+    assign disagree_bist = bist_ctrl_disagree | bist_read_disagree;
 
 endmodule

@@ -1,9 +1,10 @@
 // Capture, syndromes and single-nibble correction for one bank group.
 // Both banks of the group are captured at the end of stage 4 straight from
 // the macros, since their clock-to-output leaves no room for logic. Stage 5
-// picks the bank and computes S0 and S1 of both codes, and stage 6 corrects
-// at most one symbol per code and loads the result. COPY has no function
-// and only keeps the three copies apart in synthesis.
+// picks the bank of the group's read, or neither, and computes S0 and S1 of
+// both codes, and stage 6 corrects at most one symbol per code and loads the
+// result. COPY has no function and only keeps the three copies apart in
+// synthesis.
 module rs_decoder
     import delgany_pkg::*;
 #(
@@ -21,7 +22,8 @@ module rs_decoder
     input  logic [CODEWORD_WIDTH-1:0]      dout_low,
     input  logic [CODEWORD_WIDTH-1:0]      dout_high,
     input  logic [CODEWORD_WIDTH-1:0]      din_group,
-    input  logic                           select,
+    input  logic [1:0]                     select,
+    input  logic                           bist_captured,
     input  logic                           bist_expect,
 
     output logic [RESULT_WIDTH-1:0]        result_q,
@@ -29,20 +31,67 @@ module rs_decoder
     output logic                           disagree
 );
 
-    decoder_stages_t voted;
-
     // State vote
     // The result is voted by its consumers, so only the stages that this
-    // unit reads go through its own voter.
+    // unit reads go through its own voters.
+    decoder_stages_t stages_a;
+    decoder_stages_t stages_b;
+    decoder_stages_t stages_c;
+    decoder_stages_t voted;
+
+    assign stages_a = state_a[DECODER_RESULT_LSB-1:0];
+    assign stages_b = state_b[DECODER_RESULT_LSB-1:0];
+    assign stages_c = state_c[DECODER_RESULT_LSB-1:0];
+
+    logic [CODEWORD_WIDTH-1:0]    low_voted;
+    logic [CODEWORD_WIDTH-1:0]    high_voted;
+    logic [CODEWORD_WIDTH+16-1:0] decode_voted;
+    logic                         low_disagree;
+    logic                         high_disagree;
+    logic                         decode_disagree;
+
     tmr_vote #(
-        .WIDTH(DECODER_RESULT_LSB)
-    ) u_vote (
-        .a       (state_a[DECODER_RESULT_LSB-1:0]),
-        .b       (state_b[DECODER_RESULT_LSB-1:0]),
-        .c       (state_c[DECODER_RESULT_LSB-1:0]),
-        .y       (voted),
-        .disagree(disagree)
+        .WIDTH(CODEWORD_WIDTH)
+    ) u_low_vote (
+        .a       (stages_a.capture_low),
+        .b       (stages_b.capture_low),
+        .c       (stages_c.capture_low),
+        .y       (low_voted),
+        .disagree(low_disagree)
     );
+
+    tmr_vote #(
+        .WIDTH(CODEWORD_WIDTH)
+    ) u_high_vote (
+        .a       (stages_a.capture_high),
+        .b       (stages_b.capture_high),
+        .c       (stages_c.capture_high),
+        .y       (high_voted),
+        .disagree(high_disagree)
+    );
+
+    tmr_vote #(
+        .WIDTH(CODEWORD_WIDTH + 16)
+    ) u_decode_vote (
+        .a       ({stages_a.syndrome, stages_a.selected}),
+        .b       ({stages_b.syndrome, stages_b.selected}),
+        .c       ({stages_c.syndrome, stages_c.selected}),
+        .y       (decode_voted),
+        .disagree(decode_disagree)
+    );
+
+    assign voted = {decode_voted, high_voted, low_voted};
+
+    // A capture register is compared only in the cycle it holds a read,
+    // because an idle capture holds macro outputs that nothing uses, and in
+    // simulation these are unknown until the bank is first read. The later
+    // stages load zero while idle and are compared in every cycle.
+    logic low_live;
+    logic high_live;
+
+    assign low_live = select[0] | bist_captured;
+    assign high_live = select[1] | bist_captured;
+    assign disagree = (low_disagree & low_live) | (high_disagree & high_live) | decode_disagree;
 
     // Stage 4 capture, through the scan bypass only
     logic [CODEWORD_WIDTH-1:0] capture_low;
@@ -61,7 +110,8 @@ module rs_decoder
     logic [CODEWORD_WIDTH-1:0] selected;
     logic [15:0]               syndrome;
 
-    assign selected = select ? voted.capture_high : voted.capture_low;
+    assign selected = ({CODEWORD_WIDTH{select[1]}} & voted.capture_high)
+                    | ({CODEWORD_WIDTH{select[0]}} & voted.capture_low);
 
     for (genvar syndrome_bit = 0; syndrome_bit < 16; syndrome_bit++) begin : g_syndrome
         localparam logic [CODEWORD_WIDTH-1:0] MASK = syndrome_mask(syndrome_bit);

@@ -2224,14 +2224,16 @@ module delgany_tb;
         // Upset runs. They need the injector, which only the upset build
         // binds in (tb/run_upsets.sh).
 
-        // The injector flips the site just after the next edge of its clock
+        // The injector flips the site just after the next edge of its clock,
+        // or for a decoder's read capture the next edge at which it holds a
+        // read
         task automatic request_upset(int site, int copy, int position);
             realtime deadline;
             upset_site = site;
             upset_copy = copy;
             upset_bit = position;
             upset_requests++;
-            deadline = $realtime + 200.0;
+            deadline = $realtime + 2000.0;
             while (upset_answers != upset_requests && $realtime < deadline) begin
                 @(posedge CLK);
             end

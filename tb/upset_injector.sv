@@ -18,14 +18,17 @@ module upset_injector;
     logic new_value;
     logic [7:0] old_parity;
     logic [7:0] new_parity;
+    logic [1:0] select;
 
     // Flip just after the edge of the site's own clock, so that the wrong
     // value stays for exactly one cycle unless the design keeps it
     always @(posedge delgany_tb.CLK) begin
         if (upset_answers != upset_requests && !upset_on_link_clock(upset_site)) begin
             #1.0;
-            flip_core_site();
-            upset_answers = upset_requests;
+            if (core_site_ready()) begin
+                flip_core_site();
+                upset_answers = upset_requests;
+            end
         end
     end
 
@@ -36,6 +39,32 @@ module upset_injector;
             upset_answers = upset_requests;
         end
     end
+
+    // The two read captures sit at the bottom of a decoder's state vector.
+    // A capture is compared only in a cycle in which it holds a read, so an
+    // upset aimed at one waits for a north read in stage 5 and lands in the
+    // capture of that read's bank.
+    function automatic int capture_width();
+        return $bits(`CORE.u_decode_north0.dout_low);
+    endfunction
+
+    function automatic logic [1:0] north_select(int copy);
+        case (copy)
+            0: return `CORE.u_decode_north0.select;
+            1: return `CORE.u_decode_north1.select;
+            default: return `CORE.u_decode_north2.select;
+        endcase
+    endfunction
+
+    function automatic bit core_site_ready();
+        if (upset_site != UPSET_DECODER) begin
+            return 1'b1;
+        end
+        if (upset_bit % $bits(`CORE.u_decode_north0.state_q) >= 2 * capture_width()) begin
+            return 1'b1;
+        end
+        return north_select(upset_copy) != 2'b00;
+    endfunction
 
     // CLK domain
     task automatic flip_core_site();
@@ -62,6 +91,10 @@ module upset_injector;
             end
             UPSET_DECODER: begin
                 position = upset_bit % $bits(`CORE.u_decode_north0.state_q);
+                select = north_select(upset_copy);
+                if (position < 2 * capture_width()) begin
+                    position = position % capture_width() + (select[1] ? capture_width() : 0);
+                end
                 case (upset_copy)
                     0: `UPSET_FLIP(`CORE.u_decode_north0.state_q[position])
                     1: `UPSET_FLIP(`CORE.u_decode_north1.state_q[position])
