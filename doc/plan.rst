@@ -409,16 +409,50 @@ Four bank rows stand in the west column, each the data macro and the check
 macro side by side with a 40 um gap. From the north: row D (bank 0, R0, pins
 down), the north spine, row C (bank 1, MX, pins up), a 20 um gap, row B
 (bank 2, R0, pins down), the south spine, row A (bank 3, MX, pins up), and
-the south strip for the transmit link. The west strip holds the receive link.
+the south strip (60.48 um) for the transmit link. The west strip holds the
+receive link.
 
 The spines are not equal. A copy's front end (queue, encoder, scheduler and
-south decoder with their voters) takes about 204,600 um2 after scan
-replacement and its north decoder about 51,900 um2, so the north spine is
-sized from the north decoders' area at a region density of 0.5 (389 um) and
-the south spine takes the rest (696 um). Each spine holds three bands, one
-per copy, 30.24 um apart (24 um of channel rounded to whole rows), and each
-band is an exclusive region. The south spine continues east under the
-removed square to the core's east edge.
+south decoder with their voters) takes about 202,000 um2 after scan
+replacement and its north decoder about 55,400 um2, so the north spine is
+sized from the north decoders' area at a region density of 0.5 (401 um) and
+the south spine takes the rest (745 um). The south spine continues east
+under the removed square to the core's east edge.
+
+Each copy's voters read the state of all three copies, so every state bit
+of a unit runs to the bands of the other two copies. With one band per copy
+across the whole south spine, each of the copies' 3,400 state bits crossed
+the spine, and global route of run 12 overflowed by 57,000 there. The south
+spine is therefore cut into one triple of bands per unit, and a state bit
+only crosses its own triple. From the south:
+
+.. list-table::
+   :header-rows: 1
+
+   * - triple
+     - units in each band
+     - copies from the south
+     - band height (um)
+   * - scheduler
+     - ``u_scheduler`` and the copy's own glue
+     - 0, 1, 2
+     - 64.26
+   * - south decoder
+     - ``u_decode_south``, ``u_north_result_vote``, ``u_south_result_vote``
+     - 2, 1, 0
+     - 60.48
+   * - queue
+     - ``u_queue``, ``u_encoder``
+     - 0, 1, 2
+     - 60.48
+
+The north spine holds one triple of ``u_decode_north`` bands (102.06 um).
+Bands within a triple are 22.68 um apart (20 um rounded up to whole rows),
+and the copy order alternates, so that neighbouring triples meet in two
+bands of one copy and no two copies' bands are closer than 22.68 um. The
+decoder triple sits in the middle, where both of the spine's banks are
+nearest to their capture registers. Each band is an exclusive region
+(``copy<c>_<spine>_<unit>``), filled to 55 to 59% by its cells.
 
 The pads follow the table in ``flow/pads.tsv``, from which the pad list and
 bond map (``pads.rst``) are generated. Each side holds 19 pads.
@@ -456,7 +490,7 @@ in front of the ``TX_DATA[i]`` pad. Within a cell the chain visits one clock
 net after another, falling-edge flops first, and a lockup latch
 (``sg13g2_dllrq_1``, transparent while the launching branch is low) sits
 wherever the net changes. No clock net's run ends on a synchronizer's first
-stage, so such a stage never drives a latch or a pad. Each region, the six
+stage, so such a stage never drives a latch or a pad. Each region, the twelve
 copy bands and the single logic, has its own AND of ``SCAN_EN`` and
 ``TEST_MODE`` for the SCE pins of its flops, and the single logic's AND also
 selects the output muxes.

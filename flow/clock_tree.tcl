@@ -175,7 +175,16 @@ if {!$settled} {
 }
 
 # Timing repair with the tree
+#
+# With both corners loaded the forwarded TX_CLK takes the other corner's
+# latency, so the transmit ports read -3.7 ns setup and -2.3 ns hold while
+# each corner alone passes. In run 12 the repair spent its passes and most
+# of its 1,507 hold buffers on them, so they are left out of the repair and
+# their constraints restored after it.
+set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
+set_false_path -to $transmit_outputs
 repair_timing_helper
+unset_path_exceptions -to $transmit_outputs
 clear_blocked_square
 detailed_placement
 

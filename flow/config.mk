@@ -52,12 +52,12 @@ export CORE_AREA = $(CORE_OFFSET) $(CORE_OFFSET) $(CORE_END) $(CORE_END)
 
 # Floorplan, in um
 export WEST_STRIP_WIDTH = 110.4
-export SOUTH_STRIP_HEIGHT = 120.96
+export SOUTH_STRIP_HEIGHT = 60.48
 export NORTH_MARGIN = 30
 export MACRO_GAP = 40
 export ROW_GAP = 20
 export BANK_STRIP_HEIGHT = 20
-export BAND_GAP = 24
+export BAND_GAP = 20
 export REGION_DENSITY = 0.5
 export PAD_TABLE = $(FLOW_DIR)/pads.tsv
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
@@ -97,6 +97,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 # Decap cells break Metal1 rules beside routed pins, so the fill is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # The flow's repair after global routing runs with both corners in one

@@ -53,7 +53,8 @@ foreach inst [$block getInsts] {
 }
 set column_width [expr {$check_x + [$check_master getWidth] - $data_x}]
 set north_band [expr {round($north_area / 3 / $column_width / $::env(REGION_DENSITY))}]
-set north_spine [expr {3 * $north_band + 2 * [microns $::env(BANK_STRIP_HEIGHT)] + 2 * [microns $::env(BAND_GAP)]}]
+set band_gap [expr {([microns $::env(BAND_GAP)] + $row_height - 1) / $row_height * $row_height}]
+set north_spine [expr {3 * $north_band + 2 * [microns $::env(BANK_STRIP_HEIGHT)] + 2 * $band_gap}]
 
 set row_a_top [snap_up [expr {[$core yMin] + [microns $::env(SOUTH_STRIP_HEIGHT)] + $macro_height}] $row_height]
 set row_a [expr {$row_a_top - $macro_height}]

@@ -1,10 +1,14 @@
 # Copy regions
 #
-# Copy c owns band c of the south spine (u_core/u_copy<c>) and band c of the
-# north spine (u_core/u_decode_north<c>). Each spine keeps a strip at both
-# macro edges for the bank voters and clock gates, and the bands are
-# separated by channels in which the flow's buffers can be placed. Band 0 is
-# the southern band of each spine.
+# Every copy's voters read the state of all three copies, so the wires
+# between a unit's three copies cross the bands between them. One band per
+# copy across a whole spine made every state bit of a copy cross the spine,
+# and global route overflowed there (run 12). The south spine therefore
+# stacks one triple of bands per unit: from the south, the scheduler, the
+# south decoder with the result voters, and the queue with the encoder. A
+# triple's bands are 20 um apart, and the copy order alternates from triple
+# to triple, so that neighbouring triples meet in bands of one copy. The
+# north spine holds a single triple for the north decoders.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -13,6 +17,40 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 proc microns {value} {
     return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Units and their members
+set units {
+    south {
+        scheduler {^u_core/u_copy([0-2])/(u_scheduler/|[^/]+$)}
+        decoder {^u_core/u_copy([0-2])/u_(decode_south|north_result_vote|south_result_vote)/}
+        queue {^u_core/u_copy([0-2])/u_(queue|encoder)/}
+    }
+    north {
+        decoder {^u_core/u_decode_north([0-2])/}
+    }
+}
+set members {}
+set unit_area {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^u_core/(u_copy|u_decode_north)[0-2]/} $name]} {
+        continue
+    }
+    set found 0
+    dict for {spine spine_units} $units {
+        dict for {unit pattern} $spine_units {
+            if {!$found && [regexp $pattern $name -> copy]} {
+                dict lappend members "$spine $unit $copy" $inst
+                set master [$inst getMaster]
+                dict incr unit_area "$spine $unit" [expr {[$master getWidth] * [$master getHeight]}]
+                set found 1
+            }
+        }
+    }
+    if {!$found} {
+        utl::error FLW 931 "$name belongs to no copy region"
+    }
 }
 
 # Spines from the placed macros
@@ -27,49 +65,65 @@ set spines [dict create \
     south [list $bank_top(3) $bank_bottom(2) $column_west [$core xMax]] \
     north [list $bank_top(1) $bank_bottom(0) $column_west $column_east]]
 
-# Bands, rounded inward to rows so that the channels only grow
+# Bands in whole rows. Each unit's bands get rows in proportion to the
+# unit's area, and the rows left over by rounding go to the first unit.
 set strip [microns $::env(BANK_STRIP_HEIGHT)]
-set gap [microns $::env(BAND_GAP)]
+set gap_rows [expr {([microns $::env(BAND_GAP)] + $row_height - 1) / $row_height}]
 dict for {spine extent} $spines {
     lassign $extent bottom top west east
-    set band [expr {($top - $bottom - 2 * $strip - 2 * $gap) / 3}]
-    for {set copy 0} {$copy < 3} {incr copy} {
-        set low [expr {$bottom + $strip + $copy * ($band + $gap)}]
-        set low [expr {($low + $row_height - 1) / $row_height * $row_height}]
-        set high [expr {$bottom + $strip + $copy * ($band + $gap) + $band}]
-        set high [expr {$high / $row_height * $row_height}]
-        dict set bands $copy $spine [list $west $low $east $high]
+    set first_row [expr {($bottom + $strip + $row_height - 1) / $row_height}]
+    set last_row [expr {($top - $strip) / $row_height}]
+    set spine_units [dict keys [dict get $units $spine]]
+    set band_rows [expr {$last_row - $first_row - 2 * $gap_rows * [llength $spine_units]}]
+    set total_area 0
+    foreach unit $spine_units {
+        incr total_area [dict get $unit_area "$spine $unit"]
+    }
+    set rows {}
+    set given 0
+    foreach unit $spine_units {
+        set share [expr {$band_rows * [dict get $unit_area "$spine $unit"] / $total_area / 3}]
+        dict set rows $unit $share
+        incr given [expr {3 * $share}]
+    }
+    dict set rows [lindex $spine_units 0] [expr {[dict get $rows [lindex $spine_units 0]] + ($band_rows - $given) / 3}]
+
+    set row $first_row
+    set triple 0
+    foreach unit $spine_units {
+        set order [expr {$triple % 2 ? {2 1 0} : {0 1 2}}]
+        foreach copy $order {
+            set low [expr {$row * $row_height}]
+            set row [expr {$row + [dict get $rows $unit]}]
+            dict set bands "$spine $unit $copy" [list $west $low $east [expr {$row * $row_height}]]
+            if {$copy != [lindex $order end]} {
+                set row [expr {$row + $gap_rows}]
+            }
+        }
+        incr triple
     }
 }
 
 # Regions and their groups. The global placer keeps a group within the
-# bounding box of its region, so each band is a region of its own:
-# copy<c>_south for u_copy<c> and copy<c>_north for u_decode_north<c>.
-set members {}
-foreach inst [$block getInsts] {
-    if {[regexp {^u_core/u_copy([0-2])/} [$inst getName] -> copy]} {
-        dict lappend members "$copy south" $inst
-    } elseif {[regexp {^u_core/u_decode_north([0-2])/} [$inst getName] -> copy]} {
-        dict lappend members "$copy north" $inst
+# bounding box of its region, so each band is a region of one box, named
+# copy<c>_<spine>_<unit>.
+dict for {key box} $bands {
+    lassign $key spine unit copy
+    set name copy${copy}_${spine}_$unit
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    set group [odb::dbGroup_create $region $name]
+    set cell_area 0.0
+    set cells [dict get $members $key]
+    foreach inst $cells {
+        $group addInst $inst
+        set master [$inst getMaster]
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-}
-for {set copy 0} {$copy < 3} {incr copy} {
-    foreach spine {south north} {
-        set name copy${copy}_$spine
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType EXCLUSIVE
-        lassign [dict get $bands $copy $spine] x0 y0 x1 y1
-        odb::dbBox_create $region $x0 $y0 $x1 $y1
-        set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
-        set group [odb::dbGroup_create $region $name]
-        set cell_area 0.0
-        set cells [dict get $members "$copy $spine"]
-        foreach inst $cells {
-            $group addInst $inst
-            set master [$inst getMaster]
-            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        }
-        utl::info FLW 930 [format "region %s: %d cells, %.0f um2 of cells in %.0f um2, %.1f%%" \
-            $name [llength $cells] $cell_area $area [expr {100.0 * $cell_area / $area}]]
-    }
+    utl::info FLW 930 [format "region %s: y %.2f to %.2f um, %d cells, %.0f um2 of cells in %.0f um2, %.1f%%" \
+        $name [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] [llength $cells] $cell_area $area \
+        [expr {100.0 * $cell_area / $area}]]
 }

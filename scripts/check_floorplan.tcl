@@ -238,16 +238,25 @@ foreach bank {0 1 2 3} {
     set previous_bottom [$data_box yMin]
 }
 
-# Copy regions: a band in each spine for each copy, bands of different
+# Copy regions: bands in both spines for each copy, bands of different
 # copies at least 20 um apart, each holding its own copy
 set regions {}
+set spines_seen {}
 foreach region [$block getRegions] {
-    if {[regexp {^copy([0-2])_(south|north)$} [$region getName] -> copy spine]} {
+    if {[regexp {^copy([0-2])_(south|north)_[a-z]+$} [$region getName] -> copy spine]} {
         dict lappend regions $copy $region
+        dict set spines_seen $copy $spine 1
     }
 }
-if {[dict size $regions] != 3 || [llength [concat {*}[dict values $regions]]] != 6} {
-    fault "copy regions: [join [lmap region [$block getRegions] {$region getName}] {, }], expected copy0 to copy2, south and north"
+set complete [expr {[dict size $regions] == 3}]
+foreach copy [expr {$complete ? [dict keys $regions] : {}}] {
+    if {[dict size [dict get $spines_seen $copy]] != 2 ||
+        [llength [dict get $regions $copy]] != [llength [dict get $regions 0]]} {
+        set complete 0
+    }
+}
+if {!$complete} {
+    fault "copy regions: [join [lmap region [$block getRegions] {$region getName}] {, }], expected the same units of copy0 to copy2 in the south and north spines"
 } else {
     for {set first 0} {$first < 3} {incr first} {
         for {set second [expr {$first + 1}]} {$second < 3} {incr second} {
