@@ -129,17 +129,25 @@ proc spread_copies {block rows minimum_um} {
         set centre_y [expr {$centre_y + ($sum_y / $count - $centre_y) / $row_height * $row_height}]
         set ordered [lsort -command copy_order $insts]
         set width [[[lindex $ordered 0] getMaster] getWidth]
+        # A centre row cut by a macro's halo is shifted by up to three rows,
+        # so that copies in a narrow channel can still sit side by side.
         set chosen ""
-        foreach pattern $patterns {
-            set fits 1
-            foreach {dx dy} $pattern {
-                if {![open_spot $block [expr {$centre_x + $dx}] [expr {$centre_y + $dy}] $width]} {
-                    set fits 0
+        foreach shift {0 1 -1 2 -2 3 -3} {
+            set row_y [expr {$centre_y + $shift * $row_height}]
+            foreach pattern $patterns {
+                set fits 1
+                foreach {dx dy} $pattern {
+                    if {![open_spot $block [expr {$centre_x + $dx}] [expr {$row_y + $dy}] $width]} {
+                        set fits 0
+                        break
+                    }
+                }
+                if {$fits} {
+                    set chosen $pattern
                     break
                 }
             }
-            if {$fits} {
-                set chosen $pattern
+            if {$chosen ne ""} {
                 break
             }
         }
@@ -148,7 +156,7 @@ proc spread_copies {block rows minimum_um} {
             continue
         }
         foreach inst $ordered {dx dy} $chosen {
-            $inst setLocation [expr {$centre_x + $dx}] [expr {$centre_y + $dy}]
+            $inst setLocation [expr {$centre_x + $dx}] [expr {$row_y + $dy}]
         }
         incr moved
     }

@@ -77,5 +77,18 @@ utl::info FLW 981 "$::sram_diode_count antenna diodes added at the SRAMs"
 global_connect
 clear_blocked_square
 detailed_placement
+
+# Copies moved by legalization
+for {set round 0} {$round < 5} {incr round} {
+    set gap [single_copy_gap $block]
+    utl::info FLW 982 [format "closest copies of a single-logic register: %.1f um" $gap]
+    if {$gap >= 20.0} {
+        break
+    }
+    spread_copies $block [expr {9 + 2 * $round}] 20
+    detailed_placement
+}
+if {[single_copy_gap $block] < 20.0} {
+    utl::error FLW 994 "copies of a single-logic register closer than 20 um"
+}
 check_placement -verbose
-utl::info FLW 982 [format "closest copies of a single-logic register: %.1f um" [single_copy_gap $block]]

@@ -14,10 +14,10 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 #
 # TopMetal1 and TopMetal2 stay at 5 um or less, so the kit's wide-line
 # spacing on TopMetal2 (TM2.bR) only binds the ring, whose halves are 5 um
-# apart.
+# apart, and the pad straps (flow/pad_straps.tcl, drawn after pdngen).
 define_pdn_grid -name {core_grid} -voltage_domains {CORE}
 add_pdn_ring -grid {core_grid} -layers {TopMetal1 TopMetal2} -widths {10.0 10.0} \
-    -spacings {5.0 5.0} -core_offsets {5.0 5.0} -connect_to_pads
+    -spacings {5.0 5.0} -core_offsets {5.0 5.0}
 add_pdn_stripe -grid {core_grid} -layer {Metal1} -width {0.44} -followpins \
     -extend_to_core_ring
 add_pdn_stripe -grid {core_grid} -layer {TopMetal1} -width {4.0} -pitch {75.6} \
