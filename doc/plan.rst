@@ -461,10 +461,27 @@ Power grid
 ~~~~~~~~~~
 
 A core ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, is fed by
-the five core supply pairs. Straps run 4 um wide on TopMetal1 (vertical) and
-5 um on TopMetal2 (horizontal) at a 75.6 um pitch over the Metal1 rails.
-Over each macro, 2 um Metal5 stripes every 12 um cross its Metal4 supply pins
-and join the TopMetal1 straps.
+the five core supply pairs. Each of the ten supply pads joins its ring line
+by a 30 um strap of its own (TopMetal2 for VDD, TopMetal1 with TopVia2
+arrays for VSS). A pad carries about 35 mA, and a 30 um strap is rated for
+450 mA on TopMetal1 at the kit's DC limit. Straps run 4 um wide on TopMetal1
+(vertical) and 5 um on TopMetal2 (horizontal) at a 75.6 um pitch over the
+Metal1 rails. Over each macro, 2 um Metal5 stripes every 12 um cross its
+Metal4 supply pins and join the TopMetal1 straps.
+
+Routing channels
+~~~~~~~~~~~~~~~~
+
+No signal crosses a macro vertically, since the SRAMs block Metal1 to
+Metal4 and Metal5 runs horizontally. The nets between the spines (the
+north banks' write data and addresses, the north decoders' results) pass
+rows B and C through three channels: the west strip, the 40 um gap between
+each row's data and check macro, and the 179 um channel between the column
+and the blocked square. The gaps of all four rows and the east channel
+beside rows B and C carry no rows, so that placement leaves their tracks
+to routing. Global route also gets more of each layer than placement
+assumes (adjustments of 0.4, 0.25, 0.1 and 0.1 on Metal2 to Metal5, against
+0.65, 0.5, 0.15 and 0.15).
 
 Copy separation
 ~~~~~~~~~~~~~~~

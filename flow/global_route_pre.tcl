@@ -18,6 +18,23 @@ foreach net [$block getNets] {
 }
 utl::info FLW 980 "non-default rule removed from $cleared nets"
 
+# Routing capacity
+#
+# The placer reads the adjustments of flow/routing_layers.tcl. Global route
+# gets more of Metal2 to Metal5, because in run 13 it stayed at 2,200
+# overflow after 15 iterations around rows B and C, where the nets between
+# the spines cross. On the same database these adjustments gave 288 after
+# 15 iterations, and 0.5, 0.35, 0.1 and 0.1 gave 461.
+# GLOBAL_ROUTE_ADJUSTMENTS (layer and value pairs) overrides them for a
+# variant.
+set adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] && $::env(GLOBAL_ROUTE_ADJUSTMENTS) ne ""} {
+    set adjustments $::env(GLOBAL_ROUTE_ADJUSTMENTS)
+}
+foreach {layer adjustment} $adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 # Antenna diodes at the SRAMs
 #
 # The macros' abstracts carry no antenna values, so the router's antenna
