@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/base
 
 .PHONY: all bench mutants upsets model model-faults synth floorplan place-gp place \
-	cts grt route final gds early check-floorplan own-checks own-final ci signoff clean
+	cts grt route final eco gds early check-floorplan own-checks own-final ci signoff clean
 
 all: gds
 
@@ -60,12 +60,29 @@ route:
 final:
 	$(ORFS) finish
 
-# The flow's GDS with the seal ring and density fill added
+# Timing ECO on the routed chip, timed on sign-off's own extraction of the
+# flow's final database. The result is a flow variant of its own, whose
+# final report and GDS the flow writes as usual.
+ECO_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/eco
+PRE_ECO := $(BUILD)/signoff/pre_eco
+
+eco: final
+	signoff run $(CONFIG) -D stage=base --only parasitics --out $(PRE_ECO)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
+	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(PRE_ECO)/parasitics ECO_OUT=$(ECO_RESULTS) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_CONSTRAINTS=$(CURDIR)/constraints/flow.sdc \
+	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# The final GDS with the seal ring and density fill added
+FINAL := $(ECO_RESULTS)
 GDS := $(BUILD)/gds/delgany.gds
 
-gds: final
+gds: eco
 	mkdir -p $(BUILD)/gds
-	$(PYTHON_EXE) scripts/finish_gds.py $(RESULTS)/6_final.gds $(GDS)
+	$(PYTHON_EXE) scripts/finish_gds.py $(FINAL)/6_final.gds $(GDS)
 
 # Checks on the detailed placement, as CI runs them. The copies of the
 # single logic are spread apart for the last time after legalization.
@@ -94,13 +111,14 @@ signoff: gds
 
 own-final:
 	status=0; \
-	FINAL_GDS=$(GDS) SIGNOFF_OUT=$(BUILD)/signoff/delgany tests/own_checks.sh final || status=1; \
-	sim/netlist_sim.sh reset_outputs $(RESULTS)/6_final.v $(SIM)/reset_outputs || status=1; \
-	sim/netlist_sim.sh bist $(RESULTS)/6_final.v $(SIM)/bist || status=1; \
-	sim/netlist_sim.sh read_latency $(RESULTS)/6_final.v $(SIM)/read_latency || status=1; \
-	SCAN_ODB=$(RESULTS)/6_final.odb SCAN_OUT=$(SIM)/scan openroad -no_init -no_splash -exit sim/scan_chains.tcl || status=1; \
-	sim/netlist_sim.sh scan_shift $(RESULTS)/6_final.v $(SIM)/scan +chains=$(SIM)/scan/scan_lengths.txt || status=1; \
-	tests/sim_faults.sh $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(SIM) || status=1; \
+	FINAL_ODB=$(FINAL)/6_final.odb FLOW_GDS=$(FINAL)/6_final.gds FINAL_GDS=$(GDS) \
+		SIGNOFF_OUT=$(BUILD)/signoff/delgany tests/own_checks.sh final || status=1; \
+	sim/netlist_sim.sh reset_outputs $(FINAL)/6_final.v $(SIM)/reset_outputs || status=1; \
+	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist || status=1; \
+	sim/netlist_sim.sh read_latency $(FINAL)/6_final.v $(SIM)/read_latency || status=1; \
+	SCAN_ODB=$(FINAL)/6_final.odb SCAN_OUT=$(SIM)/scan openroad -no_init -no_splash -exit sim/scan_chains.tcl || status=1; \
+	sim/netlist_sim.sh scan_shift $(FINAL)/6_final.v $(SIM)/scan +chains=$(SIM)/scan/scan_lengths.txt || status=1; \
+	tests/sim_faults.sh $(RESULTS)/1_2_yosys.v $(FINAL)/6_final.odb $(FINAL)/6_final.v $(SIM) || status=1; \
 	$(MAKE) --no-print-directory upsets || status=1; \
 	exit $$status
 

@@ -93,6 +93,23 @@ proc open_spot {block x y width} {
             return 0
         }
     }
+
+    # The copy bands are exclusive, and legalization would push a single
+    # logic cell out of them again, often next to its copy.
+    if {![info exists ::region_boxes]} {
+        set ::region_boxes {}
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                lappend ::region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $::region_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return 0
+        }
+    }
     return 1
 }
 
@@ -151,8 +168,25 @@ proc spread_copies {block rows minimum_um} {
                 break
             }
         }
+        # Copies in different channels keep their rows and move apart along
+        # them.
         if {$chosen eq ""} {
-            utl::warn FLW 951 "no open rows to spread the copies of $key"
+            set fits 1
+            foreach inst $ordered dx [list [expr {-$across}] 0 $across] {
+                lassign [$inst getLocation] x y
+                if {![open_spot $block [expr {$x + $dx}] $y $width]} {
+                    set fits 0
+                }
+            }
+            if {!$fits} {
+                utl::warn FLW 951 "no open rows to spread the copies of $key"
+                continue
+            }
+            foreach inst $ordered dx [list [expr {-$across}] 0 $across] {
+                lassign [$inst getLocation] x y
+                $inst setLocation [expr {$x + $dx}] $y
+            }
+            incr moved
             continue
         }
         foreach inst $ordered {dx dy} $chosen {

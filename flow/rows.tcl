@@ -33,9 +33,10 @@ foreach row [$block getRows] {
 # the north spine passes them through the west strip, the gap between the
 # data and the check macro, or the channel east of the column. In run 13 the
 # placer filled the gap and the east channel with single logic and global
-# route overflowed across the two rows. These channels get no rows, so that
-# no cell takes their tracks. The gaps of rows A and D go too, for the nets
-# between the spines and the south and north strips.
+# route overflowed across the two rows, and in run 15 the receive FIFO
+# filled the channel between the rows where those nets turn. These channels
+# get no rows, so that no cell takes their tracks. The gaps of rows A and D
+# go too, for the nets between the spines and the south and north strips.
 proc cut_rows_in_box {block x0 y0 x1 y1} {
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -66,8 +67,9 @@ foreach bank {0 1 2 3} {
     set data_box [[$block findInst u_core/u_bank$bank/u_data] getBBox]
     set check_box [[$block findInst u_core/u_bank$bank/u_check] getBBox]
     cut_rows_in_box $block [$data_box xMax] [$data_box yMin] [$check_box xMin] [$data_box yMax]
-    dict set bank_boxes $bank [list [$check_box xMax] [$data_box yMin] [$data_box yMax]]
+    dict set bank_boxes $bank [list [$check_box xMax] [$data_box yMin] [$data_box yMax] [$data_box xMin]]
 }
-lassign [dict get $bank_boxes 2] column_east row_b_bottom
+lassign [dict get $bank_boxes 2] column_east row_b_bottom row_b_top column_west
 lassign [dict get $bank_boxes 1] column_east_c row_c_bottom row_c_top
 cut_rows_in_box $block $column_east $row_b_bottom [$square xMin] $row_c_top
+cut_rows_in_box $block $column_west $row_b_top $column_east $row_c_bottom

@@ -1,9 +1,14 @@
 include = "signoff/delgany.limits.toml"
 design = "design.json"
 
+# The routed chip after the timing ECO; the ECO itself reads sign-off's
+# extraction of the flow's own final database (-D stage=base).
+[vars]
+stage = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/delgany/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/delgany/base/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/delgany/$stage/6_final.odb"
 gds = "build/gds/delgany.gds"
 
 # Modes

@@ -115,7 +115,7 @@ if [ "$stage" = final ]; then
     expect pass topmetal2_final "$PYTHON_EXE" scripts/check_topmetal2.py "$final_gds"
 
     # GDS finishing on a missing input and with a bond pad moved into the seal ring
-    flow_gds=$results/6_final.gds
+    flow_gds=${FLOW_GDS:-$results/6_final.gds}
     expect fail finish_gds_missing "$PYTHON_EXE" scripts/finish_gds.py "$work/none.gds" "$work/none_out.gds"
     expect pass gds_damage "$PYTHON_EXE" tests/faults/damage_gds.py "$flow_gds" "$work/bad.gds"
     expect fail finish_gds_bad "$PYTHON_EXE" scripts/finish_gds.py "$work/bad.gds" "$work/bad_out.gds"

@@ -1,0 +1,87 @@
+008 Copy triples, routing channels and global route
+===================================================
+
+Run 12's global route overflowed in the south spine (runs/007). Runs 13 to
+16 took the RTL of commit 2b09907 (decoders compare a capture only while it
+holds a read) through a new spine floorplan and then cleared the channels
+around rows B and C, until global route had room everywhere.
+
+Copy triples
+------------
+
+With one band per copy across the whole south spine, every state bit of a
+copy crossed the spine to the other two copies' voters, about 3,400 wires
+through each horizontal cut for every copy. The spine now stacks a triple of
+bands per unit (scheduler, south decoder, queue), so a state bit crosses only
+its own triple. Global route of the same netlist's global placement (30
+iterations, the tree's rules off) judged the change before the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - overflow after 3 iterations
+     - after 30
+   * - run 12, one band per copy
+     - 50,220
+     - did not converge in 50 minutes
+   * - triples (run 13's netlist)
+     - 10,672
+     - 460
+
+Rows B and C
+------------
+
+Run 13, with the tree, the hold buffers and 1,850 antenna diodes at the
+SRAMs, still ended global route with 884 overflow after 30 iterations. The
+map showed it around rows B and C, with nets routed over the macros and
+through the pad ring, where no track is::
+
+    H 0 1 1 1209.6000 1627.2000 net:clknet_4_15_0_u_core\/u_rx_fifo\/entry_clk\[4\]
+
+Rows B and C stand back to back, so every net between the spines (the north
+banks' write data and addresses, the north decoders' results) passes them
+through the west strip, the 40 um gap between the data and check macros, or
+the channel east of the column. The placer had filled the gap and the east
+channel with single logic. Those channels lost their rows, and global route
+got more capacity than the placer assumes (0.4, 0.25, 0.1 and 0.1 on Metal2
+to Metal5, set in the hook before routing; with 0.5, 0.35, 0.1 and 0.1 run
+13 ended at 884, with these at 446).
+
+Run 15's placement then routed globally with no overflow within 12
+iterations before the tree. With the tree, hold buffers and diodes the
+flow's global route ended at 65, all of it in the 21.78 um channel between
+rows B and C, which the receive FIFO's entries and their gated clocks had
+filled. Run 16 removes the rows of that channel as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - overflow at the end of global route
+   * - 13
+     - copy triples
+     - 884
+   * - 13
+     - layer adjustments 0.4, 0.25, 0.1, 0.1
+     - 446
+   * - 15
+     - no rows in the macro gaps and east of rows B and C
+     - 65
+   * - 16
+     - no rows between rows B and C
+     - see below
+
+Other findings
+--------------
+
+- The clock tree's repair left out the transmit ports (their two-corner
+  timing is an artefact of the forwarded TX_CLK) and inserted 343 to 392
+  hold buffers, against 1,507 in run 12.
+- A link_rx credit register in the channel between rows B and C stayed
+  16.8 um from its copy through five spread rounds, because the centre row
+  there is cut by the macros' halos. The spread now also tries the rows next
+  to it (22.6 um).
+- The ten core supply pads each got a strap of their own to the core ring
+  (commit b68c70c, from run 14 on).
