@@ -321,6 +321,7 @@ foreach net_name [dict keys $sources] {
             }
         }
     }
+    set pad_pins {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isCore]} {
@@ -335,6 +336,7 @@ foreach net_name [dict keys $sources] {
             set y0 [expr {[$rect yMin] / $dbu}]
             set x1 [expr {[$rect xMax] / $dbu}]
             set y1 [expr {[$rect yMax] / $dbu}]
+            lappend pad_pins [list [$layer getName] $x0 $y0 $x1 $y1]
             foreach key [bins $x0 $y0 $x1 $y1] {
                 dict lappend wires [$layer getName],$key [list $x0 $y0 $x1 $y1]
             }
@@ -611,6 +613,28 @@ foreach net_name [dict keys $sources] {
                     set pad_end [expr {$pad_end + $capacity}]
                 } else {
                     set ring_end [expr {$ring_end + $capacity}]
+                }
+            }
+        }
+        # An end without vias counts only where the strap runs on into a pad
+        # pin or a ring line of its own layer, as one piece of metal.
+        foreach strap [dict get $sites $site_name] {
+            lassign $strap layer x0 y0 x1 y1
+            if {$pad_end == 0.0} {
+                foreach pin $pad_pins {
+                    lassign $pin pin_layer px0 py0 px1 py1
+                    if {$pin_layer eq $layer && $px1 > $x0 && $px0 < $x1 && $py1 > $y0 && $py0 < $y1 &&
+                        $px0 >= $cx0 && $px1 <= $cx1 && $py0 >= $cy0 && $py1 <= $cy1} {
+                        set pad_end $strap_capacity
+                    }
+                }
+            }
+            if {$ring_end == 0.0} {
+                foreach ring $rings {
+                    lassign $ring ring_layer rx0 ry0 rx1 ry1
+                    if {$ring_layer eq $layer && $rx1 > $x0 && $rx0 < $x1 && $ry1 > $y0 && $ry0 < $y1} {
+                        set ring_end $strap_capacity
+                    }
                 }
             }
         }
