@@ -73,9 +73,7 @@ set before [net_pins $block]
 # loaded the forwarded TX_CLK takes the other corner's latency.
 set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
 set_false_path -to $transmit_outputs
-source [file join $flow_dir routing_layers.tcl]
 remove_fillers
-global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 unset_path_exceptions -to $transmit_outputs
@@ -99,7 +97,16 @@ dict for {name terms} $after {
 utl::info FLW 993 "$changed nets routed again"
 
 # Routing of the changed nets
-global_route -end_incremental
+#
+# The resizer cannot rebuffer from the router's incremental state of a
+# database read from disk (RSZ-0074), so the repair estimates new nets from
+# their placement, and global route then runs whole. Detailed routing keeps
+# the wires that are left and routes only the nets without them.
+source [file join $flow_dir routing_layers.tcl]
+foreach {layer adjustment} {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
 check_antennas -report_file [file join $::env(ECO_OUT) eco_antennas.log]

@@ -70,6 +70,8 @@ with open(def_file) as handle:
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if master.startswith("sg13g2_fill_"):
+            continue
         if master.startswith(("sg13g2_Filler", "sg13g2_Corner", "bondpad")):
             kind = "pad"
         else:
