@@ -69,11 +69,13 @@ set before [net_pins $block]
 
 # Repair
 #
-# The transmit ports are left out, as after the tree: with both corners
+# Slew and capacitance first (sign-off's electrical check), then setup and
+# hold. The transmit ports are left out, as after the tree: with both corners
 # loaded the forwarded TX_CLK takes the other corner's latency.
 set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
 set_false_path -to $transmit_outputs
 remove_fillers
+repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
 unset_path_exceptions -to $transmit_outputs
@@ -81,6 +83,8 @@ clear_blocked_square
 detailed_placement
 check_placement -verbose
 utl::info FLW 992 [format "closest copies of a single-logic register: %.1f um" [single_copy_gap $block]]
+
+write_db [file join $::env(ECO_OUT) eco_placed.odb]
 
 # Wires of the nets whose pins changed or moved
 set after [net_pins $block]
@@ -107,8 +111,13 @@ foreach {layer adjustment} {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
+detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
+
+# Antennas of the routed nets, as the flow repairs them after routing
+for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
+}
 check_antennas -report_file [file join $::env(ECO_OUT) eco_antennas.log]
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -71,7 +71,49 @@ filled. Run 16 removes the rows of that channel as well.
      - 65
    * - 16
      - no rows between rows B and C
-     - see below
+     - 0, after 9 iterations
+
+Run 16 to the routed chip
+-------------------------
+
+Run 16 (13 threads from global route on) routed globally with no overflow::
+
+    Metal2          666675        219698           32.95%             0 /  0 /  0
+    Metal3         1001010        343108           34.28%             0 /  0 /  0
+    Metal4          979483        196042           20.01%             0 /  0 /  0
+    Metal5         1225766        245689           20.04%             0 /  0 /  0
+
+Detailed routing ended with no violation after 21 minutes, and the flow's
+antenna repair (58 violations, then 1) left check_antennas with none; total
+wire length 7.41 m. Sign-off's own extraction and its timing group then ran
+on the flow's final database, before any ECO (``-D stage=base``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on run 16's final database
+   * - parasitics, corners, sdc, constrained, exceptions
+     - pass
+   * - setup, slow_1p08V_125C, func and bist
+     - -2.06 ns, 1,526 of 14,034 endpoints (copy 1 scheduler to copy 2 south decoder)
+   * - recovery, slow
+     - -0.86 ns, 130 endpoints (core reset synchronizer to the copies)
+   * - hold
+     - -0.44 ns at slow (TX_CREDIT into link_tx), -0.17 ns at typ
+   * - shift
+     - SPI_MISO output -1.70 ns, hold -0.40 ns (RX_DATA[6] into a scan input)
+   * - electrical, slow
+     - slew over the limit on 187 pins (SRAM A_BIST_DIN up to 1.73 ns), capacitance on 129
+   * - clocks, typ
+     - clock slew up to 491 ps against 150 on 39 of 6,658 clock pins
+
+Setup after routing is 1.3 ns worse than the placement estimate after the
+tree (-0.72 ns on run 15). These misses are what the timing ECO
+(``flow/eco.tcl``) repairs, on sign-off's parasitics. Its first run stopped
+in the resizer (RSZ-0074) after ``global_route -start_incremental`` on the
+database read from disk; the repair now estimates new nets from placement,
+and a whole global route and detailed routing follow it.
 
 Other findings
 --------------

@@ -11,3 +11,7 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 10,007,detailed placement failed,,,,,,,scan chains stitched; a repair buffer in the row below the blocked square had no VDD rail; copies 0.0 um apart after the placer's swaps
 11,007,clock tree failed,,,,,,1887311,placement passes with copies 26.5 um apart; the tree step's own script failed (STA-0103); lockup latch nets named as their instances
 12,007,global route stopped,-1.31,-379.8,,57434,,1995109,clock tree with SRAM leads 0.63 to 0.82 ns; WNS and TNS at slow with one corner loaded; overflow after three iterations with clock NDRs off; stopped after 50 minutes of overflow iterations
+13,008,global route failed,-0.53,-6.2,0.10,884,,1981357,copy triples in the south spine; flow's two-corner slack after the tree with the transmit ports left out of repair; 446 overflow with global route adjustments 0.4 0.25 0.1 0.1
+14,008,global route failed,-0.53,-6.2,0.10,870,,1981386,run 13 with a strap from every supply pad; global route allowed to end congested but the flow's incremental pass stopped on it
+15,008,global route failed,-0.60,-13.0,0.10,65,,1988524,no rows in the macro gaps and east of rows B and C; overflow only in the channel between rows B and C (2 with Metal3 and Metal5 at 0.1 and 0.05)
+16,008,detailed route,-2.06,-843,-0.44,0,0,1983395,no rows between rows B and C; sign-off's timing group on the final database before the ECO (setup and hold at slow); 0 routing violations and 0 antenna violations

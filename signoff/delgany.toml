@@ -149,7 +149,7 @@ reason = "lockup latches of the scan chains, added where a chain passes from one
 
 # Power on the sustained workload, fed at the core supply pads
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 # Each core supply pad feeds the core ring through the pad ring's own rails.
 # The feed points lie on the core ring opposite each pad's centre, VDD on the
 # outer ring and VSS on the inner one. They follow the pad table and the ring

@@ -10,77 +10,83 @@ so an upset copy rejoins one clock later while traffic continues. The chip is
 built flat in IHP SG13G2 at 117.5 MHz: eight SRAM macros, 76 pads, an
 L-shaped core.
 
-<img src="doc/images/clock_tree.png" width="360" alt="layout after the clock tree">
+<img src="doc/images/routed.png" width="360" alt="routed layout">
 
-The picture is run 12 after the clock tree (commit 68e2c0b with the flow of
-the commits after it): the three copies' regions in red, blue and green
-across the two spines between the bank rows, the single logic in brown, and
-the blocked north-east square kept free for the next revision.
+The picture is run 16 after detailed routing (RTL of commit 2b09907, flow
+of commit e31f671): the three copies' bands in red, blue and green, three
+triples in the south spine and one in the north spine, the single logic in
+brown, the routing channels beside rows B and C kept free of cells, and the
+blocked north-east square kept free for the next revision.
 
-**Status: not signed off.** RTL, testbench, scan chains and the flow through
-the clock tree exist at full size. Global route overflows in the south
-spine (runs/007), so there is no routed database, no GDS and no whole
-sign-off run yet; those checks stand open in `signoff/pending`.
+**Status: not signed off.** Run 16 is the first routed chip: global
+route ends with no overflow and detailed routing with no violation.
+Sign-off's timing and layout groups have run on its final database before
+the timing ECO, and their misses stand in `signoff/pending`. The ECO, the
+GDS with seal ring and fill, DRC, LVS and the whole sign-off run are not
+done yet.
 
 ## Targets and results
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, runs/006 |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads, netlist simulation of run 12 after the tree | `sim/netlist_sim.sh read_latency` |
-| BIST, all eight macros | under 12,000 cycles | 5,133 cycles in netlist simulation of run 12 after the tree, all eight pass; 5,131 on the RTL | `sim/netlist_sim.sh bist`, bench `test=bist` |
-| no control output unknown after reset | four-state simulation | SPI_MISO is X while three status registers are read, 34 errors (open) | `sim/netlist_sim.sh reset_outputs`, run 12 after the tree |
-| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL | `make upsets` |
-| testbench | every run passes | 12 of 12 | `make bench` |
-| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | `make mutants`, CI of commit 5a81ceb |
-| mutants | 85% of 30, 70% of 20 in control | 77% (open) and 70% | `make mutants`, CI of commit 5a81ceb |
-| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,632 (sign-off's synth_cells, run 12; open against the ceiling) | runs/001, run 12 |
-| starting utilization on the L | 46% | 46.9% | run 12, `make check-floorplan` |
-| copy separation | at least 20 um | 26.46 um over all 1,601 voted registers (22.68 um in CI's placement of commit 5a81ceb) | run 12 placed, `make check-floorplan` |
-| scan chain lengths | within 10% | 16 chains of 408 or 409 flops, 72 lockup latches | run 12 after the tree, `sim/scan_chains.tcl` |
-| scan shift through every chain | passes | all 16 chains pass at 25 MHz on run 12 after the tree | `sim/netlist_sim.sh scan_shift` |
-| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.63 to 0.82 ns, mean leaf 3.34 ns (slow) | run 12, runs/007 |
-| setup after the tree, slow_1p08V_125C, func | no negative slack | -1.31 ns (CLK), TNS -379.8 ns (estimate, placement parasitics) | run 12, runs/007 |
-| transmit ports after the tree | no negative slack | +0.99 ns (estimate) | run 12, runs/007 |
-| global route | no overflow | 57,434 after three iterations (open) | run 12, runs/007 |
-| setup and hold in every mode and corner, IR drop, DRC, LVS | sign-off | not run: no routed database | |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles on the synthesized netlist of commit 2b09907 | `sim/netlist_sim.sh read_latency` |
+| BIST, all eight macros | under 12,000 cycles | 5,133 cycles on the synthesized netlist of commit 2b09907, all eight pass | `sim/netlist_sim.sh bist` |
+| no control output unknown after reset | four-state simulation | passes on the synthesized netlist of commit 2b09907 (34 unknown SPI_MISO bits before it) | `sim/netlist_sim.sh reset_outputs` |
+| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 2b09907 | `make upsets` |
+| testbench | every run passes | 12 of 12 | `make bench`, commit 2b09907 |
+| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | `make mutants`, commit 2b09907 |
+| mutants | 85% of 30, 70% of 20 in control | 80% (open) and 70% | `make mutants`, commit 2b09907 |
+| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 72,549 (open against the ceiling) | synthesis of commit 2b09907 |
+| starting utilization on the L | 46% | 46.1% | run 15 placed, `make check-floorplan` |
+| copy separation | at least 20 um | 20.6 um over all voted registers before global route | run 16 |
+| scan chain lengths | within 10% | 16 chains of 408 or 409 flops, 123 lockup latches | run 16 |
+| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.71 to 0.86 ns, mean leaf 3.36 ns (slow) | run 16 |
+| global route | no overflow | 0 after 9 iterations | run 16, runs/008 |
+| detailed route and antennas | no violation | 0 routing violations, 0 antenna violations (flow's checks) | run 16 |
+| sign-off placement, macros, grid, antenna, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff run -D stage=base --only timing` and `--only layout`, run 16 before the ECO |
+| setup, every mode and corner | no negative slack | -2.06 ns at slow in func and bist, 1,526 of 14,034 endpoints (open) | sign-off, run 16 before the ECO |
+| hold and recovery | no negative slack | hold -0.44 ns at slow, -0.17 ns at typ; recovery -0.86 ns (open) | sign-off, run 16 before the ECO |
+| slew and capacitance | Liberty and SDC limits | 187 pins over the slew limit, 129 over capacitance at slow; clock slew up to 491 ps at typ (open) | sign-off, run 16 before the ECO |
+| top signal layer | Metal5 | core nets on Metal2 to Metal5; sign-off also counts the 48 signal pads' bond-pad connections on TopMetal2 (open, `tool:`) | sign-off, run 16 |
+| static IR drop per rail | at most 3%, fed at the pads | 0.65% (7.75 mV) at 105.7 mW on the workload | sign-off `--only power,ir`, run 16 before the ECO |
+| DRC, LVS, netlist checks, gatesim | sign-off | not run yet | |
 | SRAM path slack, IR drop and current density, TopMetal2 spacing | own checks on the routed chip | written and shown to fail on bad inputs; not run on a routed chip | `make own-final` |
 
-Run 12 is the flow of commit 68e2c0b's RTL with the scan and clock-tree
-scripts of the commits after it, stopped in global route. Figures marked as
-estimates use placement parasitics and the macros' Liberty views at the slow
-corner.
+Figures from runs 15 and 16 use the flow of the commit named, run with 7
+threads to the tree and 13 from global route on.
 
 ## Open
 
-- Global route overflows in the south spine's copy bands, where each copy's
-  voters read the other two copies across the bands (runs/007). The
-  floorplan of the spine has to change before routing.
-- Setup after the tree misses by 1.31 ns on CLK and 0.82 ns on RX_CLK
-  (estimates, runs/007).
+- Timing on run 16's final database before the ECO (sign-off's own
+  extraction): setup -2.06 ns, recovery -0.86 ns, hold -0.44 ns, and
+  slew and capacitance misses (signoff/pending). `make eco` repairs them on
+  those parasitics; on run 16 its repair took setup from -2.54 to -0.43 ns
+  and hold to -0.09 ns in the flow's two-corner view, and its routing has
+  not finished at the time of this commit (runs/008).
+- Sign-off's top-layer item counts each signal pad's connection to its
+  bond pad on TopMetal2 as a net above Metal5. It stays open as a `tool:`
+  row, and no own stand-in check for it is written yet.
+- The power and IR checks first stopped on the configuration, which named
+  the workload run without its seed. With `test=workload,seed=1` both pass
+  on run 16 before the ECO.
 - Cell count: at QUEUE_DEPTH 4, the smallest accepted depth, the netlist is
-  2.4 times the estimate of 31,000 cells and above the planned ceiling of
+  2.3 times the estimate of 31,000 cells and above the planned ceiling of
   62,000, because every copy votes every state bit of all three copies
   (runs/001). Sign-off's size check allows 93,000 and passes.
-- The crossings check failed on run 12's netlist where two synchronizer
-  first stages fed a lockup latch. The stitcher is fixed, but not yet rerun.
-- In four-state netlist simulation three status registers read X after
-  reset, because the decoders capture the macro outputs before any read
-  (signoff/pending).
-- Mutants: 23 of 30 caught over all modules (CI of commit 5a81ceb); the
-  survivors are listed in `signoff/pending` and `tb/README.rst`.
-- The grid joins the core ring to the pad ring by straps only on the west
-  and east sides; the supply pads on the north and south reach the core
-  through the pad ring's own rails, which the supply check will fail.
+- Mutants: 24 of 30 caught over all modules; the survivors are listed in
+  `signoff/pending` and `tb/README.rst`.
 - The GDS finishing fills the blocked square too (floating fill only),
   since a density window over it would otherwise miss the kit's minimum;
   no cell, wire or grid enters it (doc/plan.rst).
-- On a GDS streamed from the placed database, sign-off's drc ran the main
-  deck, density and five of the extra decks clean after fill, but the
-  first extra deck had not finished after 180 minutes and was stopped.
-  The whole-die run time is a risk for the sign-off run.
-- Not done yet: the antenna diodes beside the SRAM pins, seal ring and fill
-  on a routed GDS, and the whole sign-off run.
+- On a GDS streamed from an earlier placed database, sign-off's drc ran the
+  main deck, density and five of the extra decks clean after fill, but the
+  first extra deck had not finished after 180 minutes. The whole-die run
+  time is a risk for the sign-off run.
+- Run 16's placement and tree ran before the copy spread learned to keep
+  clear of the bands (commit e31f671); the spread ran again with it before
+  global route. A clean `make` runs the committed flow from the start, so
+  its placement can differ from run 16's.
 
 ## Build
 
@@ -96,7 +102,8 @@ Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 | `make model` | the two Murphi models (outside CI) |
 | `make upsets` | the five upset-injection runs on the RTL (`tb/run_upsets.sh`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in build/flow, stage by stage |
-| `make gds` | the flow's GDS with seal ring and density fill (`scripts/finish_gds.py`) |
+| `make eco` | sign-off's extraction of the final database, then the timing ECO (`flow/eco.tcl`) and the flow's final report and GDS of its result |
+| `make gds` | the ECO's GDS with seal ring and density fill (`scripts/finish_gds.py`) |
 | `make signoff` | `signoff run` on the routed chip, then `make own-final` |
 | `make own-final` | the project's own checks on the routed chip: SRAM paths, supply, TopMetal2, netlist simulations (sim/), upsets |
 | `make early` | `signoff run --early` on the placed database |
