@@ -115,6 +115,49 @@ in the resizer (RSZ-0074) after ``global_route -start_incremental`` on the
 database read from disk; the repair now estimates new nets from placement,
 and a whole global route and detailed routing follow it.
 
+Timing ECO
+----------
+
+``flow/eco.tcl`` ran on run 16's final database with sign-off's slow and
+fast parasitics (the version of commit 210e40a without its antenna rounds,
+12 threads). ``repair_design`` inserted 186 buffers (56 slew, 132
+capacitance and 85 fanout misses), the setup repair resized 500 cells and
+swapped 167 pins, and the hold repair added 91 buffers; 5,006 nets were
+routed again, with no detailed-route violation. Sign-off's timing group on
+the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the ECO
+     - after
+   * - setup, slow, func
+     - -2.06 ns, 1,526 endpoints, -843 ns in all
+     - -1.43 ns, 374 endpoints, -121 ns in all
+   * - recovery, slow
+     - -0.86 ns, 130 endpoints
+     - -0.51 ns, 88 endpoints
+   * - hold, slow
+     - -0.44 ns, 48 endpoints
+     - -0.17 ns, 5 endpoints
+   * - SPI_MISO in shift
+     - -1.70 ns
+     - -1.74 ns
+   * - slew pins over, slow
+     - 187
+     - 152
+   * - clock slew, typ
+     - 491 ps, 39 pins
+     - 574 ps, 44 pins
+
+The worst setup path now runs from the BIST controller's state to the
+SRAMs' A_BIST_DIN, the same long broadcast nets that carry most of the slew
+misses. The rerouted nets had 55 antenna violations, which the first ECO
+did not repair. One round of ``repair_antennas`` and detailed routing on
+its database cleared them with 103 diodes, and ``flow/eco.tcl`` now runs
+those rounds; the final database on record predates that.
+
 Other findings
 --------------
 

@@ -15,3 +15,4 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 14,008,global route failed,-0.53,-6.2,0.10,870,,1981386,run 13 with a strap from every supply pad; global route allowed to end congested but the flow's incremental pass stopped on it
 15,008,global route failed,-0.60,-13.0,0.10,65,,1988524,no rows in the macro gaps and east of rows B and C; overflow only in the channel between rows B and C (2 with Metal3 and Metal5 at 0.1 and 0.05)
 16,008,detailed route,-2.06,-843,-0.44,0,0,1983395,no rows between rows B and C; sign-off's timing group on the final database before the ECO (setup and hold at slow); 0 routing violations and 0 antenna violations
+17,008,timing ECO,-1.43,-121.4,-0.17,0,0,,run 16 after one ECO round on sign-off's parasitics; sign-off's setup and hold at slow; 55 antenna violations on rerouted nets (cleared by one more round)

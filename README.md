@@ -19,11 +19,11 @@ brown, the routing channels beside rows B and C kept free of cells, and the
 blocked north-east square kept free for the next revision.
 
 **Status: not signed off.** Run 16 is the first routed chip: global
-route ends with no overflow and detailed routing with no violation.
-Sign-off's timing and layout groups have run on its final database before
-the timing ECO, and their misses stand in `signoff/pending`. The ECO, the
-GDS with seal ring and fill, DRC, LVS and the whole sign-off run are not
-done yet.
+route ends with no overflow and detailed routing with no violation. One
+round of the timing ECO has run on sign-off's extraction, and sign-off's
+timing, layout, power and IR groups have run; their misses stand in
+`signoff/pending` with their figures. The GDS with seal ring and fill,
+DRC, LVS, the netlist checks and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -45,9 +45,9 @@ done yet.
 | global route | no overflow | 0 after 9 iterations | run 16, runs/008 |
 | detailed route and antennas | no violation | 0 routing violations, 0 antenna violations (flow's checks) | run 16 |
 | sign-off placement, macros, grid, antenna, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff run -D stage=base --only timing` and `--only layout`, run 16 before the ECO |
-| setup, every mode and corner | no negative slack | -2.06 ns at slow in func and bist, 1,526 of 14,034 endpoints (open) | sign-off, run 16 before the ECO |
-| hold and recovery | no negative slack | hold -0.44 ns at slow, -0.17 ns at typ; recovery -0.86 ns (open) | sign-off, run 16 before the ECO |
-| slew and capacitance | Liberty and SDC limits | 187 pins over the slew limit, 129 over capacitance at slow; clock slew up to 491 ps at typ (open) | sign-off, run 16 before the ECO |
+| setup, every mode and corner | no negative slack | -1.43 ns at slow in func and bist, 374 of 14,034 endpoints; SPI_MISO -1.74 ns in shift (open; -2.06 ns and 1,526 before the ECO) | sign-off `--only timing`, run 16 after `make eco` |
+| hold and recovery | no negative slack | hold -0.17 ns at slow, -0.03 ns at fast; recovery -0.51 ns (open; -0.44 and -0.86 before) | sign-off, run 16 after the ECO |
+| slew and capacitance | Liberty and SDC limits | 152 pins over the slew limit and 102 over capacitance at slow; clock slew up to 574 ps at typ (open) | sign-off, run 16 after the ECO |
 | top signal layer | Metal5 | core nets on Metal2 to Metal5; sign-off also counts the 48 signal pads' bond-pad connections on TopMetal2 (open, `tool:`) | sign-off, run 16 |
 | static IR drop per rail | at most 3%, fed at the pads | 0.65% (7.75 mV) at 105.7 mW on the workload | sign-off `--only power,ir`, run 16 before the ECO |
 | DRC, LVS, netlist checks, gatesim | sign-off | not run yet | |
@@ -58,12 +58,14 @@ threads to the tree and 13 from global route on.
 
 ## Open
 
-- Timing on run 16's final database before the ECO (sign-off's own
-  extraction): setup -2.06 ns, recovery -0.86 ns, hold -0.44 ns, and
-  slew and capacitance misses (signoff/pending). `make eco` repairs them on
-  those parasitics; on run 16 its repair took setup from -2.54 to -0.43 ns
-  and hold to -0.09 ns in the flow's two-corner view, and its routing has
-  not finished at the time of this commit (runs/008).
+- Timing after one ECO round (`make eco`, sign-off's extraction of run
+  16): setup -1.43 ns on the BIST controller's broadcast to the SRAMs'
+  BIST inputs, recovery -0.51 ns, hold -0.17 ns, SPI_MISO -1.74 ns in
+  shift, and slew and capacitance misses on the same long nets
+  (signoff/pending, runs/008). The ECO's routing left 55 antenna
+  violations; one round of antenna repair cleared them on its database,
+  and `flow/eco.tcl` now runs those rounds, but the final database and
+  GDS on record predate that.
 - Sign-off's top-layer item counts each signal pad's connection to its
   bond pad on TopMetal2 as a net above Metal5. It stays open as a `tool:`
   row, and no own stand-in check for it is written yet.
