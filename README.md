@@ -21,9 +21,9 @@ blocked north-east square kept free for the next revision.
 **Status: not signed off.** Run 16 is the first routed chip: global
 route ends with no overflow and detailed routing with no violation. One
 round of the timing ECO has run on sign-off's extraction, and sign-off's
-timing, layout, power and IR groups have run; their misses stand in
-`signoff/pending` with their figures. The GDS with seal ring and fill,
-DRC, LVS, the netlist checks and the whole sign-off run are not done yet.
+timing, logic, layout, power and IR groups have run; their misses stand in
+`signoff/pending` with their figures. The GDS with seal ring and fill is
+written, but DRC, LVS, gatesim and the whole sign-off run are not done yet.
 
 ## Targets and results
 
@@ -50,7 +50,9 @@ DRC, LVS, the netlist checks and the whole sign-off run are not done yet.
 | slew and capacitance | Liberty and SDC limits | 152 pins over the slew limit and 102 over capacitance at slow; clock slew up to 574 ps at typ (open) | sign-off, run 16 after the ECO |
 | top signal layer | Metal5 | core nets on Metal2 to Metal5; sign-off also counts the 48 signal pads' bond-pad connections on TopMetal2 (open, `tool:`) | sign-off, run 16 |
 | static IR drop per rail | at most 3%, fed at the pads | 0.65% (7.75 mV) at 105.7 mW on the workload | sign-off `--only power,ir`, run 16 before the ECO |
-| DRC, LVS, netlist checks, gatesim | sign-off | not run yet | |
+| netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off `--only logic`, run 16 after the ECO |
+| GDS with seal ring and density fill | kit density rules | written from the ECO's GDS; window densities by the script's own measure Activ 31.2 to 40.6%, GatPoly 14.0 to 28.2%, Metal1 33.8 to 43.5%; the kit's decks not run on it | `scripts/finish_gds.py`, run 16 after the ECO |
+| DRC, LVS, gatesim | sign-off | not run yet | |
 | SRAM path slack, IR drop and current density, TopMetal2 spacing | own checks on the routed chip | written and shown to fail on bad inputs; not run on a routed chip | `make own-final` |
 
 Figures from runs 15 and 16 use the flow of the commit named, run with 7
