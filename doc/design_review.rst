@@ -168,3 +168,12 @@ Second review
      - Mode ``shift`` fixes only ``TEST_MODE`` and leaves ``SCAN_EN`` free,
        so shift and capture are both timed at 25 MHz.
      - sign-off timing in mode ``shift``
+   * - S6
+     - serious
+     - In ``TEST_MODE`` the SPI falling-edge register was clocked by inverted
+       ``CLK``, so ``SPI_MISO`` had half of the 40 ns shift period for the
+       clock's way to the register, the route to the north pads and the
+       10 pF pad: it missed the tester's strobe by 1.74 ns (run 16).
+     - The falling-edge clock has a test mux of its own, which gives the
+       register ``CLK`` itself in ``TEST_MODE``.
+     - sign-off timing in mode ``shift`` (``output_setup/shift``)

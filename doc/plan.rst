@@ -312,7 +312,9 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. The
 clocks are asynchronous to each other. In TEST_MODE, clock muxes in
 ``clock_reset`` put the RX_CLK and SCK domains on CLK, the reset
 synchronizers are bypassed, and the SPI slave's falling-edge register is
-clocked by inverted CLK.
+clocked by CLK itself through a mux of its own, so that ``SPI_MISO``
+launches on the tester's rising edge (with inverted CLK it had half of the
+40 ns shift period, and missed the tester's strobe on run 16).
 
 Crossings
 ~~~~~~~~~

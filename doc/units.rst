@@ -418,7 +418,7 @@ south_mismatch_a/b/c`` (4 bits each) in; ``running, done, pass[7:0],
 fail[7:0], bist_pass_pin`` out.
 
 ``spi_slave``: ``sck`` (the SCK domain clock from ``clock_reset``),
-``sck_n`` (its inverse, which launches ``SPI_MISO``), ``cs_n, mosi`` in,
+``sck_n`` (SCK inverted, or CLK in TEST_MODE, which launches ``SPI_MISO``), ``cs_n, mosi`` in,
 ``miso`` out; ``core_rst_n`` (the single CLK reset, asynchronous) and
 ``armed`` (from ``csr``) in; ``command_toggle_q[2:0]`` out (the three toggle
 registers), ``command_write, command_addr[6:0], command_data[15:0]`` out
@@ -433,7 +433,8 @@ registers, and drives ``read_data`` and ``armed``.
 
 ``clock_reset``: ``CLK, RX_CLK, SPI_SCK, RST_N, TEST_MODE, SCAN_EN`` and
 ``link_reset`` (from ``csr``) in; ``rx_clk`` (RX_CLK domain clock),
-``tx_clk_pin`` (inverted ``rx_clk``, to the TX_CLK pad), ``sck, sck_n``,
+``tx_clk_pin`` (inverted ``rx_clk``, to the TX_CLK pad), ``sck`` and
+``sck_n`` (SPI_SCK and its inverse, each through a test mux to CLK),
 ``core_rst_n[2:0]`` (per copy), ``single_rst_n`` (vote of the three),
 ``link_rst_n`` (RX_CLK domain, vote of three synchronizers asserted by
 ``RST_N`` low or ``link_reset``), ``fifo_rst_n`` (CLK sides of the FIFOs:

@@ -1,6 +1,7 @@
 // Clocks and resets of the core
 //
-// Test muxes put the link and SPI domains on CLK in TEST_MODE. RST_N reaches
+// Test muxes put the link and SPI domains on CLK in TEST_MODE, the SPI
+// falling-edge register included. RST_N reaches
 // each copy through its own reset synchronizer, and the single CLK logic takes
 // the vote of the three, so an upset in one synchronizer resets nothing. The
 // link domain has three voted synchronizers of its own, asserted by RST_N or
@@ -43,15 +44,29 @@ module clock_reset (
         .clk_out(sck)
     );
 
-    // Forwarded and falling-edge clocks
+    // Forwarded clock
     clock_inverter u_tx_clock_inverter (
         .clk  (rx_clk),
         .clk_n(tx_clk_pin)
     );
 
+    // SPI falling-edge clock: SCK inverted, and in TEST_MODE CLK itself, so
+    // that the MISO register launches on the tester's rising edge. Inverted
+    // CLK gave it half of the 40 ns shift period, less than the pad and the
+    // clock's way across the die to the north pads need (SPI_MISO missed
+    // the tester's strobe by 1.74 ns in shift on run 16).
+    logic spi_sck_n;
+
     clock_inverter u_spi_clock_inverter (
-        .clk  (sck),
-        .clk_n(sck_n)
+        .clk  (SPI_SCK),
+        .clk_n(spi_sck_n)
+    );
+
+    clock_mux u_spi_falling_mux (
+        .clk0   (spi_sck_n),
+        .clk1   (CLK),
+        .select (TEST_MODE),
+        .clk_out(sck_n)
     );
 
     // Core resets, one per copy
