@@ -188,12 +188,18 @@ module delgany_tb;
     // In test mode the link runs on CLK, and so does the host
     wire host_clock = TEST_MODE ? CLK : RX_CLK;
 
+    // A test-mode reset can stop CLK while it is low
+    bit core_clock_hold = 0;
+
     initial begin
         wait (clocks_started);
         #(core_clock_offset);
         forever begin
             #(clk_period / 2.0);
             CLK = ~CLK;
+            while (core_clock_hold && !CLK) begin
+                #(1.0);
+            end
         end
     end
 
@@ -1655,12 +1661,54 @@ module delgany_tb;
             credit_earliest = $realtime + (CLEAR_CYCLES - 1) * clk_period;
         endtask
 
-        // The specification does not say how an SPI frame behaves in test
-        // mode, and reads return the capture bypass there (the scan path
-        // around the macros), so only the link itself is checked
+        // RST_N in test mode with CLK stopped, then a read frame clocked by
+        // CLK from the release of RST_N, with SPI_CS_N held low. The
+        // specification does not say whether the chip takes such a frame, so
+        // both outcomes pass: taken, SPI_MISO carries the register from the
+        // CLK edge after the sixteenth bit on, else it stays low.
+        task automatic test_mode_frame(int address, logic [15:0] wanted);
+            logic [31:0] stream;
+            logic [39:0] seen;
+            logic [39:0] taken;
+            stream = {1'b0, 7'(address), 24'h000000};
+            taken = {16'h0000, wanted, 8'h00};
+            seen = '0;
+            if ($realtime < cs_rise_time + CS_HIGH_MIN) begin
+                #(cs_rise_time + CS_HIGH_MIN - $realtime);
+            end
+            core_clock_hold = 1;
+            @(negedge CLK);
+            cs_drive = 1'b0;
+            mosi_drive = stream[31];
+            pulse_reset(RESET_MIN, 0);
+            #(INPUT_DELAY);
+            core_clock_hold = 0;
+            for (int position = 0; position < 40; position++) begin
+                @(negedge CLK);
+                seen = {seen[38:0], SPI_MISO};
+                mosi_drive = position < 31 ? stream[30 - position] : 1'b0;
+            end
+            cs_drive = 1'b1;
+            mosi_drive = 1'b0;
+            cs_rise_time = $realtime;
+            if ($isunknown(seen)) begin
+                fail($sformatf("test mode: SPI_MISO %b in a read of register %02h", seen, address));
+            end else if (seen == taken && wanted != 16'h0000) begin
+                note($sformatf("test mode: the frame after RST_N read register %02h as %04h", address, wanted));
+            end else if (seen != 40'h0) begin
+                fail($sformatf("test mode: SPI_MISO %010h in a read of register %02h, expected %010h or 0",
+                               seen, address, taken));
+            end
+        endtask
+
+        // Reads return the capture bypass in test mode (the scan path around
+        // the macros), so their data is not compared
         task automatic test_mode_phase();
+            int first_request;
+            int extra_reads;
             switch_mode(1);
             compare_data = 0;
+            first_request = request_index;
             wait_credits();
             random_base = 0;
             random_span = 64;
@@ -1668,7 +1716,24 @@ module delgany_tb;
             start_traffic(TRAFFIC_RANDOM);
             #(3000.0);
             stop_traffic();
+            wait_sent();
+
+            // The receive FIFO's pointers end in their second lap, so that
+            // their top bits are set when the reset below lands
+            extra_reads = (12 - (request_index - first_request) % 16 + 16) % 16;
+            for (int i = 0; i < extra_reads; i++) begin
+                send_read(random_address());
+            end
             wait_idle();
+
+            // RST_N reaches every flip-flop directly, so after a reset with
+            // CLK stopped no voter sees its copies differ
+            test_mode_frame(REG_DISAGREE_SINGLE, 16'h0000);
+            test_mode_frame(REG_ID, CHIP_ID);
+            send_read(random_address());
+            wait_credits();
+            wait_idle();
+
             switch_mode(0);
             compare_data = 1;
             wait_credits();
