@@ -31,6 +31,12 @@ FEOL_LAYERS = ["Activ", "GatPoly", "Cont", "NWell", "nBuLay", "pSD", "nSD", "PWe
 METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 FILLED = ["Activ", "GatPoly"] + METALS
 
+# The kit's global density rules (density.drc), least and most in percent;
+# the metals' 800 um windows ask 25 to 75%
+DENSITY = {"Activ": (35, 55), "GatPoly": (15, None), "Metal1": (35, 60), "Metal2": (35, 60),
+           "Metal3": (35, 60), "Metal4": (35, 60), "Metal5": (35, 60), "TopMetal1": (25, 70),
+           "TopMetal2": (25, 70)}
+
 # Fill patterns, in um
 #
 # A pass repeats its shapes at the step on a grid from the die corner, so
@@ -48,10 +54,28 @@ FEOL_PASSES = [
 ]
 
 # Metal fill keeps 1 um from drawn metal (MFil.c asks 0.42) to keep the
-# coupling to signals low. Squares bigger than 3.2 um take Metal3 to Metal5
+# coupling to signals low. Squares bigger than 3.2 um take Metal3 and Metal5
 # near their 60% global limit.
 BIG_SQUARES = {"step": (5.0, 5.0), "clearance": 1.0, "gap": 1.0, "shapes": [(None, (0.9, 0.9, 4.1, 4.1))]}
 SMALL_SQUARES = {"step": (2.5, 2.5), "clearance": 1.0, "gap": 1.0, "shapes": [(None, (0.55, 0.55, 1.95, 1.95))]}
+
+# Metal2 and Metal4 carry the vertical routing, and with 1 um of clearance
+# and squares on one grid they stayed under the kit's minimum (Metal2 29.9%
+# of the die against 35%, 800 um windows down to 18.8% against 25%, run 16).
+# They keep 0.45 um, and their passes are placed polygon by polygon (no
+# common grid), with bars between the vertical wires and 1 um squares last.
+# Metal2 takes 4.2 um squares in open areas.
+def near_passes(square):
+    edge = (5.0 - square) / 2
+    return [
+        {"step": (5.0, 5.0), "clearance": 0.45, "gap": 0.8, "free": True,
+         "shapes": [(None, (edge, edge, 5.0 - edge, 5.0 - edge))]},
+        {"step": (1.2, 5.0), "clearance": 0.45, "gap": 0.6, "free": True, "shapes": [(None, (0.3, 0.3, 0.9, 4.7))]},
+        {"step": (2.1, 2.1), "clearance": 0.45, "gap": 0.7, "free": True, "shapes": [(None, (0.35, 0.35, 1.75, 1.75))]},
+        {"step": (1.45, 1.45), "clearance": 0.45, "gap": 0.45, "free": True,
+         "shapes": [(None, (0.225, 0.225, 1.225, 1.225))]},
+    ]
+
 
 # Metal1 also gets a pass that steps with the rows (3.78 um; the core offset
 # is a multiple of it), which puts its bars between the rails, over filler
@@ -62,9 +86,9 @@ ROW_BARS = {"step": (2.5, 3.78), "clearance": 1.0, "gap": 1.0, "shapes": [(None,
 TOP_SQUARES = {"step": (10.0, 10.0), "clearance": 3.5, "gap": 3.2, "shapes": [(None, (1.6, 1.6, 8.4, 8.4))]}
 
 PASSES = {"FEOL": FEOL_PASSES, "Metal1": [BIG_SQUARES, ROW_BARS],
+          "Metal2": near_passes(4.2), "Metal3": [BIG_SQUARES, SMALL_SQUARES],
+          "Metal4": near_passes(3.2), "Metal5": [BIG_SQUARES, SMALL_SQUARES],
           "TopMetal1": [TOP_SQUARES], "TopMetal2": [TOP_SQUARES]}
-for metal in ["Metal2", "Metal3", "Metal4", "Metal5"]:
-    PASSES[metal] = [BIG_SQUARES, SMALL_SQUARES]
 
 
 def fail(message):
@@ -253,7 +277,8 @@ def main():
             passes.append({"group": group, "cell": cell.cell_index(), "shapes": fill_pass["shapes"],
                            "step": [um(value) for value in fill_pass["step"]],
                            "footprint": footprint.to_itype(dbu),
-                           "clearance": um(fill_pass["clearance"]), "gap": um(fill_pass["gap"])})
+                           "clearance": um(fill_pass["clearance"]), "gap": um(fill_pass["gap"]),
+                           "free": fill_pass.get("free", False)})
 
     # Free area of each group, in tiles. The core's blocked square is filled
     # like the rest, since an 800 um density window over it would otherwise
@@ -297,8 +322,9 @@ def main():
             untouched = db.Region()
             before = sum(instance.cell_inst.size() for instance in scratch.each_inst()
                          if instance.cell_index == fill_pass["cell"])
+            origin = None if fill_pass["free"] else die.p1 + fill_pass["footprint"].p1
             scratch.fill_region(region, fill_pass["cell"], fill_pass["footprint"],
-                                db.Vector(step_x, 0), db.Vector(0, step_y), die.p1 + fill_pass["footprint"].p1,
+                                db.Vector(step_x, 0), db.Vector(0, step_y), origin,
                                 remaining, db.Vector(fill_pass["gap"], fill_pass["gap"]), untouched)
             fill_pass["placed"] = sum(instance.cell_inst.size() for instance in scratch.each_inst()
                                       if instance.cell_index == fill_pass["cell"]) - before
@@ -341,6 +367,7 @@ def main():
     starts_x = range(0, max(columns - span, 0) + 1, span // 2)
     starts_y = range(0, max(rows - span, 0) + 1, span // 2)
     print(f"{'layer':10} {'fill shapes':>12} {'fill %':>7} {'total %':>8} {'windows %':>16}")
+    notes = []
     for name in FILLED:
         area = receivers[name].values
         added = 0.0
@@ -356,8 +383,16 @@ def main():
                 height = min(die.bottom + (r0 + span) * step, die.top) - (die.bottom + r0 * step)
                 windows.append(100.0 * covered / (width * height))
         die_area = die.area()
+        total = 100.0 * sum(area.values()) / die_area
         print(f"{name:10} {fill_count[name]:12d} {100.0 * added / (die_area * dbu * dbu):7.1f} "
-              f"{100.0 * sum(area.values()) / die_area:8.1f} {min(windows):7.1f} to {max(windows):5.1f}")
+              f"{total:8.1f} {min(windows):7.1f} to {max(windows):5.1f}")
+        low, high = DENSITY[name]
+        if total < low or (high and total > high):
+            notes.append(f"NOTE {name} covers {total:.1f}% of the die, outside the kit's {low} to {high or 100}%")
+        if name.startswith("Metal") and (min(windows) < 25.0 or max(windows) > 75.0):
+            notes.append(f"NOTE {name} windows {min(windows):.1f} to {max(windows):.1f}%, outside the kit's 25 to 75%")
+    for note in notes:
+        print(note)
     print(f"done after {time.time() - started:.0f} s")
 
 
