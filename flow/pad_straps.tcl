@@ -106,6 +106,45 @@ proc add_top_via {swire x0 y0 x1 y1} {
         }
     }
     set enclosure [expr {max($bottom_enclosure, $top_enclosure)}]
+
+    # Keep clear of the net's own TopVia2 arrays: where pdngen already has
+    # one (a ring corner beside the blocked square), two arrays overlapped
+    # into wide cuts and broke TV2.a and TV2.b (run 16)
+    set space [expr {$pitch - $cut}]
+    set net [$swire getNet]
+    foreach other [$net getSWires] {
+        foreach sbox [$other getWires] {
+            if {![$sbox isVia]} {
+                continue
+            }
+            set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            if {$layers ne {TopMetal1 TopMetal2}} {
+                continue
+            }
+            set bx0 [expr {[$sbox xMin] - $space}]
+            set by0 [expr {[$sbox yMin] - $space}]
+            set bx1 [expr {[$sbox xMax] + $space}]
+            set by1 [expr {[$sbox yMax] + $space}]
+            if {$bx0 >= $x1 || $bx1 <= $x0 || $by0 >= $y1 || $by1 <= $y0} {
+                continue
+            }
+            # the largest part of the box beside the array
+            set best ""
+            foreach part [list [list $x0 $y0 [expr {min($x1, $bx0)}] $y1] [list [expr {max($x0, $bx1)}] $y0 $x1 $y1] \
+                              [list $x0 $y0 $x1 [expr {min($y1, $by0)}]] [list $x0 [expr {max($y0, $by1)}] $x1 $y1]] {
+                lassign $part px0 py0 px1 py1
+                set area [expr {max(0, $px1 - $px0) * max(0, $py1 - $py0)}]
+                if {$best eq "" || $area > [lindex $best 0]} {
+                    set best [list $area {*}$part]
+                }
+            }
+            lassign $best - x0 y0 x1 y1
+        }
+    }
+    if {$x1 - $x0 < 2 * $enclosure + $cut || $y1 - $y0 < 2 * $enclosure + $cut} {
+        return 0
+    }
     set columns [expr {($x1 - $x0 - 2 * $enclosure - $cut) / $pitch + 1}]
     set rows [expr {($y1 - $y0 - 2 * $enclosure - $cut) / $pitch + 1}]
     set name "pad_strap_via_${columns}x${rows}"
@@ -252,7 +291,44 @@ proc add_pad_straps {args} {
         if {$strap_low eq ""} {
             utl::error FLW 987 "no room for a $::pad_strap_width um strap from $pad, clear of $other"
         }
+
+        # An edge closer than TopMetal2's 2 um spacing to the pin's edge
+        # leaves a notch (TM2.b, 0.01 um on run 16): it takes the pin's edge
+        set notch [expr {round(2.0 * $dbu)}]
+        foreach start [list $landing_low [expr {$landing_high - $width}]] {
+            if {$start == $strap_low || abs($start - $strap_low) >= $notch} {
+                continue
+            }
+            set clear 1
+            foreach span $blocked {
+                if {$start < [lindex $span 1] && $start + $width > [lindex $span 0]} {
+                    set clear 0
+                }
+            }
+            if {$clear} {
+                set strap_low $start
+                break
+            }
+        }
         set strap_high [expr {$strap_low + $width}]
+
+        # A stripe of the same net just beside the strap is joined to it, for
+        # the same reason (a 0.02 um gap to a grid stripe on run 16)
+        foreach shape [dict get $shapes $net_name] {
+            lassign $shape layer type x0 y0 x1 y1
+            if {$layer ne $strap_layer} {
+                continue
+            }
+            lassign [to_side $side $x0 $y0 $x1 $y1] low high out_low out_high
+            if {$out_high <= $ring_inner || $out_low >= $landing_outer} {
+                continue
+            }
+            if {$high < $strap_low && $strap_low - $high < $notch} {
+                set strap_low $high
+            } elseif {$low > $strap_high && $low - $strap_high < $notch} {
+                set strap_high $low
+            }
+        }
 
         # Strap and its vias
         set swire [odb::dbSWire_create $net ROUTED]
