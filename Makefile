@@ -113,7 +113,7 @@ signoff: gds
 
 own-final:
 	status=0; \
-	FINAL_ODB=$(FINAL)/6_final.odb FLOW_GDS=$(FINAL)/6_final.gds FINAL_GDS=$(GDS) \
+	FINAL_ODB=$(FINAL)/6_final.odb FINAL_DEF=$(FINAL)/6_final.def FLOW_GDS=$(FINAL)/6_final.gds FINAL_GDS=$(GDS) \
 		SIGNOFF_OUT=$(BUILD)/signoff/delgany tests/own_checks.sh final || status=1; \
 	sim/netlist_sim.sh reset_outputs $(FINAL)/6_final.v $(SIM)/reset_outputs || status=1; \
 	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist || status=1; \

@@ -114,6 +114,22 @@ if [ "$stage" = final ]; then
     expect pass supply_final env CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" "${openroad[@]}" scripts/check_supply.tcl
     expect pass topmetal2_final "$PYTHON_EXE" scripts/check_topmetal2.py "$final_gds"
 
+    # Signal layers on the final DEF, and on four damaged copies of it
+    final_def=${FINAL_DEF:-$results/6_final.def}
+    tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+    expect pass signal_layers python3 scripts/check_signal_layers.py "$final_def" "$tech_lef"
+    declare -A layer_faults=(
+        [toplayer]="FAIL net .* uses TopMetal1"
+        [topvia]="FAIL net .* uses TopMetal1, TopVia1"
+        [dropped]="FAIL cannot check: NETS: .* statements, the header says"
+        [portwire]="FAIL special net .* is neither a supply nor a port's join"
+    )
+    for variant in toplayer topvia dropped portwire; do
+        expect pass "def_damage_$variant" python3 tests/faults/damage_def.py "$final_def" "$work/bad_$variant.def" "$variant"
+        expect_fault "${layer_faults[$variant]}" "signal_layers_$variant" python3 scripts/check_signal_layers.py "$work/bad_$variant.def" "$tech_lef"
+        rm -f "$work/bad_$variant.def"
+    done
+
     # GDS finishing on a missing input and with a bond pad moved into the seal ring
     flow_gds=${FLOW_GDS:-$results/6_final.gds}
     expect fail finish_gds_missing "$PYTHON_EXE" scripts/finish_gds.py "$work/none.gds" "$work/none_out.gds"
