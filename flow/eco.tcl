@@ -3,14 +3,18 @@
 #   ECO_ODB=6_final.odb ECO_SPEF_DIR=signoff/parasitics ECO_OUT=results/eco \
 #       openroad -no_init -threads N -exit flow/eco.tcl
 #
-# Timed on sign-off's own extraction, at the slow corner for setup and the
-# fast one for hold. Repairs move and add cells, and only the nets whose
-# pins changed are routed again. Writes 6_1_fill.odb and .sdc for the
-# flow's final report and GDS.
+# Sign-off's own extraction gives the starting slack. The repairs time new
+# and changed nets from their placement (the resizer cannot buffer on
+# extracted parasitics alone: run 16's first ECO fell back to wire-load
+# models and inserted no buffer in setup repair), at the slow corner for
+# setup and at slow and fast for hold. Repairs move and add cells, and only
+# the nets whose pins changed are routed again. Writes 6_1_fill.odb and .sdc
+# for the flow's final report and GDS.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir checks.tcl]
 source [file join $flow_dir copies.tcl]
+source [file join $flow_dir clock_repair.tcl]
 
 foreach name {ECO_ODB ECO_SPEF_DIR ECO_OUT FLOW_CONSTRAINTS PLATFORM_DIR} {
     if {![info exists ::env($name)]} {
@@ -67,20 +71,91 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 
+# Clock nets
+#
+# Behind each bank clock gate a strong buffer, and a buffer of their own for
+# clock sinks far from their leaf driver (flow/clock_repair.tcl). The bank
+# gates are found as the tree stage finds them.
+remove_fillers
+set bank_gates {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_core/u_bank[0-3]/u_clock_gate/u_cell$} [$inst getName]]} {
+        lappend bank_gates [$inst getName]
+    }
+}
+if {[llength $bank_gates] != 4} {
+    utl::error FLW 958 "found [llength $bank_gates] bank clock gates, not 4"
+}
+buffer_macro_clocks $bank_gates sg13g2_buf_16
+split_far_clock_sinks 200.0 80.0 sg13g2_buf_8 clock_split
+
 # Repair
+#
+# New and changed nets are timed from their placement from here on, with
+# the flow's slew target of 0.75 ns (flow/flow.sdc).
 #
 # Slew and capacitance first (sign-off's electrical check), then setup and
 # hold. The transmit ports are left out, as after the tree: with both corners
 # loaded the forwarded TX_CLK takes the other corner's latency.
+#
+# Setup is repaired with SCAN_EN low, as sign-off holds it in func and bist:
+# with it free the scan-enable paths are timed at the core period, which no
+# mode uses (in shift CLK runs at 40 ns). Hold is repaired with it free, and
+# with the tester's earliest input change against CLK (shift.sdc: 2 ns after
+# the rise at the pins) on the inputs that carry scan data and test
+# stimuli, so that the scan inputs' hold in shift is repaired too; only a
+# minimum delay is added, so no setup path is added.
+#
+# The platform's wire RC reads low against sign-off's extraction: on run 17
+# a receive FIFO to queue path took 8.41 ns extracted and 7.49 ns estimated
+# from its placement, with net capacitances 20 to 45% higher. The repair
+# therefore times wires at 1.4 times the capacitance and 1.3 times the
+# resistance per micron.
+set_wire_rc -signal -resistance [expr {1.3 * 2.07259e-03}] -capacitance [expr {1.4 * 1.73072e-04}]
+estimate_parasitics -placement
 set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
 set_false_path -to $transmit_outputs
-remove_fillers
-repair_design -verbose
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {RX_VALID RX_DATA* TX_CREDIT SPI_CS_N}]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports SCAN_EN]
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+unset_case_analysis [get_ports SCAN_EN]
+repair_timing -hold -hold_margin 0.08 -verbose
+set_case_analysis 0 [get_ports SCAN_EN]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+unset_case_analysis [get_ports SCAN_EN]
+report_worst_slack -max
+report_worst_slack -min
 unset_path_exceptions -to $transmit_outputs
-clear_blocked_square
-detailed_placement
+write_db [file join $::env(ECO_OUT) eco_repaired.odb]
+
+# Legalization
+#
+# The repair adds about 3,000 buffers along the long nets, some over macros
+# and in the channels that carry no rows. As in the flow, a new cell that
+# lies in a copy's band joins that band's group (flow/place_groups.tcl):
+# left out, the placer pushed them out of the exclusive bands, and 4,800
+# cells moved over 50 um (SRAM antenna diodes 450 um from their pins). The
+# placer's default reach (500 sites and 100 rows) left 24 cells unplaced
+# beside bank 2 and the receive link.
+source [file join $flow_dir place_groups.tcl]
+detailed_placement -max_displacement {1000 600}
+
+# Second pass on the legal placement
+#
+# Legalization moves about 1,700 cells more than 50 um where the repair's
+# buffers crowd the strips under the banks, which undoes part of the repair
+# (run 16). One more round times the legal placement and legalizes again.
+estimate_parasitics -placement
+set_false_path -to $transmit_outputs
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports SCAN_EN]
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
+unset_case_analysis [get_ports SCAN_EN]
+repair_timing -hold -hold_margin 0.08
+unset_path_exceptions -to $transmit_outputs
+source [file join $flow_dir place_groups.tcl]
+detailed_placement -max_displacement {1000 600}
 check_placement -verbose
 utl::info FLW 992 [format "closest copies of a single-logic register: %.1f um" [single_copy_gap $block]]
 
@@ -111,6 +186,12 @@ foreach {layer adjustment} {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 30 -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
+
+# Antennas on the global route first, as the flow repairs them: run 16's
+# ECO left 166 for the rounds after detailed routing, each of which took a
+# whole incremental detailed route.
+repair_antennas -iterations 5
+check_placement -verbose
 detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
 
 # Antennas of the routed nets, as the flow repairs them after routing

@@ -1,3 +1,12 @@
 # The flow reads a copy of this file from its results folder, so the
 # project's constraints are sourced by their own path to find their parts.
 source $::env(FLOW_CONSTRAINTS)
+
+# Slew target of the flow's repairs
+# The cells' Liberty limit (2.5 ns) lets a register drive a millimetre of
+# wire: run 16's long nets came out of placement with up to 2.5 ns of slew
+# and 1.9 ns of delay on one stage. 0.75 ns at the slow corner makes the
+# repairs buffer them; the SRAM inputs keep their own Liberty limit of
+# 0.6 ns. Sign-off holds the modes to Liberty's and their own SDC's limits;
+# this one binds only the flow.
+set_max_transition 0.75 [current_design]
