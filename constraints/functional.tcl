@@ -72,16 +72,6 @@ set_false_path -hold -from [get_clocks CLK] -to [get_clocks RX_CLK]
 set_false_path -hold -from [get_clocks SCK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCK]
 
-# Scan chains between the link and SPI clocks
-# A chain passes from one clock's flops to another's where the location
-# order demands it. The bounds above already cover the pairs with CLK. The
-# link and SPI clocks meet nowhere else, and the stitched chains pass only
-# from RX_CLK flops into SCD pins of SCK flops, which get the same bound of
-# one core period. Outside TEST_MODE every SCE is held low by its region's
-# AND with TEST_MODE, so these paths carry nothing.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_CLK] -to [get_clocks SCK]
-set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks SCK]
-
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound
 # into CLK counts from SCK falling, so it is the master's 35 ns plus 10 ns on
 # the chip.
