@@ -110,6 +110,7 @@ foreach row [$block getRows] {
         fault "row [$row getName] reaches into the blocked square"
     }
 }
+set wired 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach sbox [$swire getWires] {
@@ -121,20 +122,16 @@ foreach net [$block getNets] {
             }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$square]} {
-        set shape [odb::dbShape]
-        for {set index 0} {$index < [$wire count]} {incr index} {
-            $wire getShape $index $shape
-            if {[overlaps $shape {*}$square]} {
-                incr intruders
-                if {$intruders <= 10} {
-                    fault "wire of [$net getName] lies in the blocked square"
-                }
-                break
-            }
-        }
+    if {[$net getWire] ne "NULL"} {
+        incr wired
     }
+}
+# A routed net's wire cannot be read from Tcl here (dbWire's bounding box
+# comes back as an optional and its shapes crash the shell), so signal
+# wiring in the square is checked on the final DEF by
+# scripts/check_signal_layers.py --keep-out-blockage
+if {$wired} {
+    puts "NOTE $wired routed nets: their wires are checked against the blocked square on the DEF, not here"
 }
 if {$intruders > 10} {
     fault "[expr {$intruders - 10}] more objects in the blocked square"
@@ -406,28 +403,8 @@ if {$top_set < 0 || $top_set > $top_allowed} {
 if {[lsearch $layer_order [dict get $settings MIN_ROUTING_LAYER]] < 0} {
     fault "MIN_ROUTING_LAYER [dict get $settings MIN_ROUTING_LAYER] is not a routing layer"
 }
-set high_wires 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    set shape [odb::dbShape]
-    for {set index 0} {$index < [$wire count]} {incr index} {
-        $wire getShape $index $shape
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [lsearch $layer_order [$layer getName]] > $top_allowed} {
-            incr high_wires
-            break
-        }
-    }
-}
-if {$high_wires > 0} {
-    fault "$high_wires signal nets are routed above Metal5"
-}
+# The routed wires' layers are checked on the final DEF by
+# scripts/check_signal_layers.py, for the reason given at the blocked square
 
 # Full scan
 set flops 0

@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Signal routing layers of the final DEF
 
-    check_signal_layers.py FINAL.def TECH.lef [TOP_LAYER]
+    check_signal_layers.py FINAL.def TECH.lef [TOP_LAYER] [--keep-out-blockage]
 
 Every wire, via and patch of every signal net in the DEF's NETS section
 must lie on Metal1 to TOP_LAYER (Metal5 by default). The chip's ports are
 its bond pads on TopMetal2, outside the rows; a port above the top layer
 passes only there, and is counted. The special nets must be supplies, or a
 signal port's join of its bond pad and pad cell, which has no wiring.
+With --keep-out-blockage no wire or via of a signal net may touch the
+largest placement blockage (the blocked north-east square).
 
 This stands in for the limit on the top signal layer, which sign-off's
 routing item counts with the ports included (signoff/pending). Any line
@@ -61,7 +63,7 @@ def sections(path):
             if not words:
                 continue
             if current is None:
-                if words[0] in ("NETS", "SPECIALNETS", "VIAS", "PINS") and len(words) == 3:
+                if words[0] in ("NETS", "SPECIALNETS", "VIAS", "PINS", "BLOCKAGES") and len(words) == 3:
                     current = words[0]
                     header[current] = int(words[1])
                     found[current] = []
@@ -114,6 +116,7 @@ def net_layers(words, vias):
     name = words[1]
     use = "SIGNAL"
     layers = set()
+    points = []
     index = 2
     routing = False
     while index < len(words):
@@ -129,6 +132,7 @@ def net_layers(words, vias):
             if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
                 routing = True
                 layers.add(words[index + 2])
+                points.append(None)
                 index += 3
             elif key == "USE":
                 use = words[index + 2]
@@ -139,9 +143,15 @@ def net_layers(words, vias):
                 raise CheckError(f"net {name}: unreadable '+ {key}'")
         elif word == "NEW":
             layers.add(words[index + 1])
+            points.append(None)
             index += 2
         elif word == "(":
             end = words.index(")", index)
+            values = words[index + 1:end]
+            last = points[-1] if points and points[-1] is not None else None
+            x = last[0] if values[0] == "*" and last else int(values[0])
+            y = last[1] if values[1] == "*" and last else int(values[1])
+            points.append((x, y))
             index = end + 1
         elif word == "RECT":
             if words[index + 1] != "(":
@@ -160,15 +170,30 @@ def net_layers(words, vias):
     unknown = layers - set(METALS) - set(CUTS)
     if unknown:
         raise CheckError(f"net {name}: unknown layers {sorted(unknown)}")
-    return name, use, layers
+    # boxes of the wire runs: consecutive points, and a lone point (a via)
+    boxes = []
+    run = []
+    for point in points + [None]:
+        if point is None:
+            if len(run) == 1:
+                boxes.append((run[0][0], run[0][1], run[0][0], run[0][1]))
+            for first, second in zip(run, run[1:]):
+                boxes.append((min(first[0], second[0]), min(first[1], second[1]),
+                              max(first[0], second[0]), max(first[1], second[1])))
+            run = []
+        else:
+            run.append(point)
+    return name, use, layers, boxes
 
 
 def main():
-    if len(sys.argv) not in (3, 4):
+    arguments = [argument for argument in sys.argv[1:] if argument != "--keep-out-blockage"]
+    keep_out = len(arguments) != len(sys.argv) - 1
+    if len(arguments) not in (2, 3):
         print(__doc__)
         return 2
-    def_path, lef_path = sys.argv[1:3]
-    top = sys.argv[3] if len(sys.argv) == 4 else "Metal5"
+    def_path, lef_path = arguments[:2]
+    top = arguments[2] if len(arguments) == 3 else "Metal5"
     allowed = set(METALS[:METALS.index(top) + 1])
     allowed |= {cut for cut, (low, high) in CUTS.items() if low in allowed and high in allowed}
     try:
@@ -183,8 +208,24 @@ def main():
         core = (min(rows_x), min(rows_y), max(rows_x), max(rows_y))
         failures = []
         counts = {}
+        square = None
+        if keep_out:
+            rects = []
+            for words in found.get("BLOCKAGES", []):
+                if words[:2] == ["-", "PLACEMENT"] and "RECT" in words:
+                    at = words.index("RECT")
+                    rect = (int(words[at + 2]), int(words[at + 3]), int(words[at + 6]), int(words[at + 7]))
+                    rects.append(((rect[2] - rect[0]) * (rect[3] - rect[1]), rect))
+            if not rects:
+                raise CheckError("no placement blockage in the DEF for --keep-out-blockage")
+            square = max(rects)[1]
+        in_square = 0
         for words in found["NETS"]:
-            name, use, layers = net_layers(words, vias)
+            name, use, layers, boxes = net_layers(words, vias)
+            if square and any(box[0] < square[2] and box[2] > square[0] and box[1] < square[3] and box[3] > square[1]
+                              for box in boxes):
+                in_square += 1
+                failures.append(f"net {name} has wiring in the blocked square")
             if use in ("POWER", "GROUND"):
                 failures.append(f"supply net {name} in NETS")
             for layer in layers:
@@ -232,13 +273,16 @@ def main():
     print(f"FIGURE signal_nets {len(found['NETS'])}")
     print(f"FIGURE ports_on_bond_pads {bond_ports}")
     print(f"FIGURE bond_pad_joins {pad_joins}")
+    if square:
+        print(f"FIGURE nets_in_blocked_square {in_square}")
     for failure in failures[:20]:
         print(f"FAIL {failure}")
     if len(failures) > 20:
         print(f"FAIL and {len(failures) - 20} more")
     if failures:
         return 1
-    print(f"PASS every signal net on Metal1 to {top}; {bond_ports} ports on their bond pads above it, outside the rows")
+    print(f"PASS every signal net on Metal1 to {top}; {bond_ports} ports on their bond pads above it, outside the rows"
+          + ("; no signal wiring in the blocked square" if square else ""))
     return 0
 
 

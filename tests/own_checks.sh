@@ -117,16 +117,17 @@ if [ "$stage" = final ]; then
     # Signal layers on the final DEF, and on four damaged copies of it
     final_def=${FINAL_DEF:-$results/6_final.def}
     tech_lef=$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
-    expect pass signal_layers python3 scripts/check_signal_layers.py "$final_def" "$tech_lef"
+    expect pass signal_layers python3 scripts/check_signal_layers.py "$final_def" "$tech_lef" --keep-out-blockage
     declare -A layer_faults=(
         [toplayer]="FAIL net .* uses TopMetal1"
         [topvia]="FAIL net .* uses TopMetal1, TopVia1"
         [dropped]="FAIL cannot check: NETS: .* statements, the header says"
         [portwire]="FAIL special net .* is neither a supply nor a port's join"
+        [square]="FAIL net .* has wiring in the blocked square"
     )
-    for variant in toplayer topvia dropped portwire; do
+    for variant in toplayer topvia dropped portwire square; do
         expect pass "def_damage_$variant" python3 tests/faults/damage_def.py "$final_def" "$work/bad_$variant.def" "$variant"
-        expect_fault "${layer_faults[$variant]}" "signal_layers_$variant" python3 scripts/check_signal_layers.py "$work/bad_$variant.def" "$tech_lef"
+        expect_fault "${layer_faults[$variant]}" "signal_layers_$variant" python3 scripts/check_signal_layers.py "$work/bad_$variant.def" "$tech_lef" --keep-out-blockage
         rm -f "$work/bad_$variant.def"
     done
 

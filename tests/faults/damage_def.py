@@ -8,6 +8,8 @@ VARIANT is one of
   dropped   the last statement of the NETS section is deleted, so the
             section no longer holds the number of nets its header gives
   portwire  the first signal port's join of bond pad and pad cell gets a wire
+  square    the first Metal3 wire of the NETS section gets a segment across
+            the blocked north-east square
 """
 import re
 import sys
@@ -40,6 +42,9 @@ with open(good) as source, open(bad, "w") as target:
             done = True
         elif not done and section == "NETS" and variant == "topvia" and re.search(r" Via4_\w+", line):
             line = re.sub(r" Via4_\w+", " TopVia1EWNS", line, count=1)
+            done = True
+        elif not done and section == "NETS" and variant == "square" and " NEW Metal3 " in line:
+            target.write("      NEW Metal3 ( 2000000 2000000 ) ( 2100000 * )\n")
             done = True
         elif (not done and section == "SPECIALNETS" and variant == "portwire"
               and "+ USE SIGNAL ;" in line and "( PIN " in line):
