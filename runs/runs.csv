@@ -16,3 +16,6 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 15,008,global route failed,-0.60,-13.0,0.10,65,,1988524,no rows in the macro gaps and east of rows B and C; overflow only in the channel between rows B and C (2 with Metal3 and Metal5 at 0.1 and 0.05)
 16,008,detailed route,-2.06,-843,-0.44,0,0,1983395,no rows between rows B and C; sign-off's timing group on the final database before the ECO (setup and hold at slow); 0 routing violations and 0 antenna violations
 17,008,timing ECO,-1.43,-121.4,-0.17,0,0,,run 16 after one ECO round on sign-off's parasitics; sign-off's setup and hold at slow; 55 antenna violations on rerouted nets (cleared by one more round)
+18,009,timing ECO,-8.39,-2074,-0.39,0,0,,run 16 after the second ECO script in its first version (placement estimates at the platform's RC; no second pass); sign-off's timing group at slow; clock slew at typ passes; legalization moved 1730 cells over 50 um
+19,009,detailed route,-3.27,-1382,-0.52,0,0,2065437,run 17: RTL of commit 9e1c931 and the flow's slew target of 0.75 ns; 8 threads; sign-off's timing group on the final database without an ECO
+20,009,timing ECO stopped,,,,,,,second ECO script on run 17 (RC scaled and two repair passes): global route ended with congestion (GRT-0116) on 12611 gcells around bank 2 and rows B and C

@@ -12,85 +12,111 @@ L-shaped core.
 
 <img src="doc/images/routed.png" width="360" alt="routed layout">
 
-The picture is run 16 after detailed routing (RTL of commit 2b09907, flow
-of commit e31f671): the three copies' bands in red, blue and green, three
+The picture is run 17 after detailed routing (RTL of commit 9e1c931, with
+the flow's slew target that commit 485efef holds; run 17 predates the
+pad-strap change of commit bfb4090): the three copies' bands in red, blue and green, three
 triples in the south spine and one in the north spine, the single logic in
 brown, the routing channels beside rows B and C kept free of cells, and the
 blocked north-east square kept free for the next revision.
 
-**Status: not signed off.** Run 16 is the first routed chip: global
-route ends with no overflow and detailed routing with no violation. One
-round of the timing ECO has run on sign-off's extraction, and sign-off's
-timing, logic, layout, power and IR groups have run; their misses stand in
-`signoff/pending` with their figures. The GDS with seal ring and fill is
-written, but DRC, LVS, gatesim and the whole sign-off run are not done yet.
+**Status: not signed off.** Run 17 is the routed chip of the current RTL:
+global route ends with no overflow and detailed routing with no violation.
+Sign-off's timing, layout, power and IR groups and its logic group have run
+on its final database (`-D stage=base`); the logic, placement, macro,
+grid, antenna, power, IR and LVS checks pass, and timing, clocks, electrical and
+the top-layer item of routing (a `tool:` row) stay open. The second timing
+ECO (`flow/eco.tcl`) stopped in global route on run 17, so run 17 has no ECO
+result and `make eco` does not finish. DRC has not run on run 17's GDS, and
+the whole sign-off run has not run. RTL freeze is not declared (below).
 
 ## Targets and results
 
+Figures are from run 17 unless the row names another run.
+
 | target | limit | result | from |
 | --- | --- | --- | --- |
-| link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, runs/006 |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles on the synthesized netlist of commit 2b09907 | `sim/netlist_sim.sh read_latency` |
-| BIST, all eight macros | under 12,000 cycles | 5,133 cycles on the synthesized netlist of commit 2b09907, all eight pass | `sim/netlist_sim.sh bist` |
-| no control output unknown after reset | four-state simulation | passes on the synthesized netlist of commit 2b09907 (34 unknown SPI_MISO bits before it) | `sim/netlist_sim.sh reset_outputs` |
-| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 2b09907 | `make upsets` |
-| testbench | every run passes | 12 of 12 | `make bench`, commit 2b09907 |
-| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | `make mutants`, commit 2b09907 |
-| mutants | 85% of 30, 70% of 20 in control | 80% (open) and 70% | `make mutants`, commit 2b09907 |
-| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 72,549 (open against the ceiling) | synthesis of commit 2b09907 |
-| starting utilization on the L | 46% | 46.1% | run 15 placed, `make check-floorplan` |
-| copy separation | at least 20 um | 20.6 um over all voted registers before global route | run 16 |
-| scan chain lengths | within 10% | 16 chains of 408 or 409 flops, 123 lockup latches | run 16 |
-| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.71 to 0.86 ns, mean leaf 3.36 ns (slow) | run 16 |
-| global route | no overflow | 0 after 9 iterations | run 16, runs/008 |
-| detailed route and antennas | no violation | 0 routing violations, 0 antenna violations (flow's checks) | run 16 |
-| sign-off placement, macros, grid, antenna, parasitics, corners, sdc, constrained, exceptions | pass | pass | `signoff run -D stage=base --only timing` and `--only layout`, run 16 before the ECO |
-| setup, every mode and corner | no negative slack | -1.43 ns at slow in func and bist, 374 of 14,034 endpoints; SPI_MISO -1.74 ns in shift (open; -2.06 ns and 1,526 before the ECO) | sign-off `--only timing`, run 16 after `make eco` |
-| hold and recovery | no negative slack | hold -0.17 ns at slow, -0.03 ns at fast; recovery -0.51 ns (open; -0.44 and -0.86 before) | sign-off, run 16 after the ECO |
-| slew and capacitance | Liberty and SDC limits | 152 pins over the slew limit and 102 over capacitance at slow; clock slew up to 574 ps at typ (open) | sign-off, run 16 after the ECO |
-| top signal layer | Metal5 | core nets on Metal2 to Metal5; sign-off also counts the 48 signal pads' bond-pad connections on TopMetal2 (open, `tool:`) | sign-off, run 16 |
-| static IR drop per rail | at most 3%, fed at the pads | 0.65% (7.75 mV) at 105.7 mW on the workload | sign-off `--only power,ir`, run 16 before the ECO |
-| netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off `--only logic`, run 16 after the ECO |
-| GDS with seal ring and density fill | kit density rules | written from the ECO's GDS; window densities by the script's own measure Activ 31.2 to 40.6%, GatPoly 14.0 to 28.2%, Metal1 33.8 to 43.5%; the kit's decks not run on it | `scripts/finish_gds.py`, run 16 after the ECO |
-| DRC, LVS, gatesim | sign-off | not run yet | |
-| SRAM path slack, IR drop and current density, TopMetal2 spacing | own checks on the routed chip | written and shown to fail on bad inputs; not run on a routed chip | `make own-final` |
+| link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, commit b43bc17 |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 17's final netlist | `sim/netlist_sim.sh read_latency` |
+| BIST, all eight macros | under 12,000 cycles | 5,133 cycles on run 17's final netlist, all eight pass (5,131 in the bench) | `sim/netlist_sim.sh bist` |
+| no control output unknown after reset | four-state simulation | passes on run 17's final netlist (1,324 cycles and a read of every register) | `sim/netlist_sim.sh reset_outputs` |
+| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 17's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift` |
+| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass (RTL of commit 9e1c931, bench of b43bc17) | `make upsets` |
+| testbench | every run passes | 17 of 17 items | sign-off `bench`, commit b43bc17 |
+| coverage | 90% of lines and branches | 98.5% lines, 98.6% branches | sign-off `coverage`, commit b43bc17 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 75% (15 of 20) | sign-off `mutants`, commit b43bc17 |
+| netlist simulation | sign-off gatesim | passes | sign-off `gatesim`, run 17 |
+| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 72,514 counted by sign-off (open against the ceiling) | sign-off `size`, run 17 |
+| starting utilization on the L | 46% | 46.1% (L of 3,648,038 um2) | run 17 floorplan |
+| copy separation | at least 20 um | 20.2 um over all voted registers before global route | run 17 |
+| scan chain lengths | within 10% | 16 chains of 408 or 409 flops, 124 lockup latches | run 17 |
+| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.70 to 0.84 ns (slow) | run 17 |
+| global route | no overflow | 0 | run 17 |
+| detailed route and antennas | no violation | 0 routing violations; sign-off antenna passes | run 17 |
+| setup, every mode and corner | no negative slack | -3.27 ns at slow in func and bist, 1,337 of 14,035 endpoints (open); SPI_MISO in shift passes | sign-off `--only timing`, run 17 |
+| hold and recovery | no negative slack | hold -0.52 ns at slow, -0.02 ns at fast; recovery -0.74 ns (open) | sign-off, run 17 |
+| slew, capacitance, fanout | Liberty and SDC limits | 246 pins over the slew limit at slow, 47 over capacitance, one clock root with fanout 16 (open) | sign-off, run 17 |
+| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | up to 495 ps on 73 clock pins; port skew in shift 1.45 ns (open) | sign-off, run 17 |
+| top signal layer | Metal5 | every signal net on Metal1 to Metal5 by `scripts/check_signal_layers.py`; sign-off also counts the 52 ports on their TopMetal2 bond pads (open, `tool:`) | run 17 |
+| static IR drop per rail | at most 3%, fed at the pads | passes at 106.4 mW on the workload | sign-off `--only power,ir`, run 17 |
+| placement, macros, grid, parasitics, corners, sdc, constrained | sign-off | pass | sign-off, run 17 |
+| exceptions | every exception matches a path | passes on run 17's placement after commit ed6b2ae (two bounds for chains from RX_CLK into SCK dropped) | sign-off `--early`, run 17 |
+| netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off `--only` logic group, run 17 |
+| GDS with seal ring and density fill | kit density rules | run 17's GDS is within the kit's global and window limits by the script's own measure (Metal2 42.1%, windows 28.2 to 64.9%) | `scripts/finish_gds.py`, run 17 |
+| DRC | sign-off | not run on run 17; run 16's GDS (first ECO) failed only density and the pad straps' TopVia2 and TopMetal2 spacing, both fixed since (runs/009) | sign-off `--only drc`, run 16 |
+| LVS | sign-off | every item passes on run 17's GDS with seal ring and fill (1,694 s) | sign-off `--only lvs`, run 17 |
+| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture -0.77 ns, BIST write data -3.46 ns, address +2.00 ns (open) | `scripts/check_sram_paths.tcl`, run 17 |
+| IR drop and current density at the pads | 3%, kit DC limits | 0.66% VDD, 0.57% VSS, at most 47.7% of the limit; five feed points not found in sign-off's current files (open) | `scripts/check_supply.tcl`, run 17 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 17's GDS |
 
-Figures from runs 15 and 16 use the flow of the commit named, run with 7
-threads to the tree and 13 from global route on.
+Run 17 ran with 8 threads in every stage. Run 16's figures (RTL of commit
+2b09907) are in runs/008 and runs/009.
+
+## RTL freeze
+
+Not declared. The one RTL change that the sign-off runs called for is in
+(commit 9e1c931: the SPI falling-edge register takes CLK in TEST_MODE,
+which cleared SPI_MISO's 1.74 ns miss in shift), and coverage runs in CI.
+The remaining setup misses (up to 3.27 ns on the receive FIFO's words into
+the three queue copies and on the BIST data into bank 2) have not been
+through a working timing ECO yet; if placement and buffering cannot close
+them, they need a pipeline stage, which is an RTL change.
 
 ## Open
 
-- Timing after one ECO round (`make eco`, sign-off's extraction of run
-  16): setup -1.43 ns on the BIST controller's broadcast to the SRAMs'
-  BIST inputs, recovery -0.51 ns, hold -0.17 ns, SPI_MISO -1.74 ns in
-  shift, and slew and capacitance misses on the same long nets
-  (signoff/pending, runs/008). The ECO's routing left 55 antenna
-  violations; one round of antenna repair cleared them on its database,
-  and `flow/eco.tcl` now runs those rounds, but the final database and
-  GDS on record predate that.
-- Sign-off's top-layer item counts each signal pad's connection to its
-  bond pad on TopMetal2 as a net above Metal5. It stays open as a `tool:`
-  row, and no own stand-in check for it is written yet.
-- The power and IR checks first stopped on the configuration, which named
-  the workload run without its seed. With `test=workload,seed=1` both pass
-  on run 16 before the ECO.
+- Timing on run 17 without an ECO (signoff/pending): setup -3.27 ns,
+  recovery -0.74 ns, hold -0.52 ns, clock slew at typ, port skew in shift,
+  slew, capacitance and one clock root's fanout.
+- The second ECO (`flow/eco.tcl`) on run 17 repaired and legalized twice
+  and then stopped in global route with congestion (GRT-0116). Tried on run
+  16 in its first version, it passed the clock slew limit but left setup
+  at -8.39 ns, because legalization moved 1,730 cells by more than 50 um
+  where its buffers crowd the strips under bank 2 (runs/009). `make eco`,
+  and so `make gds` and `make signoff`, do not finish until it is fixed.
+- Own checks on run 17 (`tests/own_checks.sh final`): the SRAM read
+  capture (-0.77 ns) and the BIST write data (-3.46 ns) miss the 0.5 ns
+  margin, and the supply check finds no node of the grid within 1 um of
+  five of the ten feed points in sign-off's current files, so those pads'
+  straps are not judged. The netlist simulations, the scan shift, the
+  upsets, TopMetal2 and the signal layers pass.
+- Sign-off's top-layer item counts each port, which on this padded chip is
+  its bond pad on TopMetal2, as a net above Metal5. It stays open as a
+  `tool:` row; `scripts/check_signal_layers.py` (run by `make own-final`)
+  stands in for it.
+- DRC takes about three hours on the whole die (10,767 s on run 16's GDS,
+  most of it in one extra deck), which does not fit beside the rest of a
+  working session; it has not run on run 17.
 - Cell count: at QUEUE_DEPTH 4, the smallest accepted depth, the netlist is
   2.3 times the estimate of 31,000 cells and above the planned ceiling of
   62,000, because every copy votes every state bit of all three copies
   (runs/001). Sign-off's size check allows 93,000 and passes.
-- Mutants: 24 of 30 caught over all modules; the survivors are listed in
-  `signoff/pending` and `tb/README.rst`.
+- Mutants: three survivors over all modules, listed in `tb/README.rst`.
+- With random start values, bench run `resets` with seed 3 fails (SPI_MISO
+  at 1 outside the data bits), as it did before the last bench change: the
+  frame reset is low from time 0, so the simulator sees no falling edge.
+  Sign-off's bench and gatesim do not use random start values.
 - The GDS finishing fills the blocked square too (floating fill only),
   since a density window over it would otherwise miss the kit's minimum;
   no cell, wire or grid enters it (doc/plan.rst).
-- On a GDS streamed from an earlier placed database, sign-off's drc ran the
-  main deck, density and five of the extra decks clean after fill, but the
-  first extra deck had not finished after 180 minutes. The whole-die run
-  time is a risk for the sign-off run.
-- Run 16's placement and tree ran before the copy spread learned to keep
-  clear of the bands (commit e31f671); the spread ran again with it before
-  global route. A clean `make` runs the committed flow from the start, so
-  its placement can differ from run 16's.
 
 ## Build
 
