@@ -265,8 +265,27 @@ module rx_fifo (
     assign rd_valid = rd_gray != wr_gray_synced;
     assign rd_accept = pop & rd_valid;
     assign rd_gray_next = rd_accept ? binary_to_gray(rd_binary + 4'd1) : rd_gray;
-    assign head = entry_data[rd_binary[2:0]];
     assign rd_word = head[WIDTH-1:0];
+
+    // Head register
+    // The word at the read pointer is registered in every cycle, and the word
+    // after it in a cycle that pops, so that the head is always the entry at
+    // the read pointer of the cycle before. The read mux and the parity tree
+    // then lie in separate cycles, and neither path starts at the pointer
+    // voters and ends at the far side of the parity tree or the copies.
+    // The head is right whenever rd_valid is high: rd_valid first shows an
+    // entry one read clock after the first synchronizer stage took the write
+    // pointer that was written with it, so the word had settled for a whole
+    // read clock when the head register loaded it. The crossing's bound of
+    // one core period covers the entry to this register. Like the entries,
+    // the head has no reset; while rd_valid is low it is not read.
+    logic [2:0] rd_index_next;
+
+    assign rd_index_next = rd_binary[2:0] + 3'd1;
+
+    always_ff @(posedge rd_clk) begin
+        head <= rd_accept ? entry_data[rd_index_next] : entry_data[rd_binary[2:0]];
+    end
 
     // Parity event, one cycle after the pop
     always_ff @(posedge rd_clk or negedge rd_side_rst_n) begin
