@@ -108,7 +108,10 @@ flip-flops and a voter, clocked every cycle. This covers FIFO pointers and
 their synchronizers, credit and beat counters, the link and SPI state, the
 ``csr`` configuration, and the BIST enable and run state. Data (FIFO
 storage, shift registers, counters' values) is single. FIFO storage carries
-one even parity bit per entry, checked where it is read.
+one even parity bit per entry, checked where it is read. Each FIFO loads
+the entry at its read pointer into a head register every cycle (the next
+entry in a cycle that pops), so the read mux and the parity check lie in
+separate cycles; the head register carries the parity bit with the word.
 
 Each copy has its own CLK reset synchronizer, and the single CLK logic is
 reset by the vote of the three. The RX_CLK domain has three synchronizers and

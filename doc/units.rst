@@ -383,7 +383,9 @@ Single units
 side ``rd_clk, rd_rst_n, pop_a, pop_b, pop_c, rd_valid, rd_word[83:0],
 rd_used[3:0], parity_error`` in CLK (``parity_error`` is a one-cycle event
 for a popped entry), and ``disagree``. ``wr_used`` counts from the
-synchronized read pointer.
+synchronized read pointer. ``rd_word`` comes from the head register, which
+holds the entry at the read pointer of the cycle before; ``tx_fifo`` has the
+same head register on its read side.
 
 ``link_rx``: ``clk, rst_n`` (RX_CLK domain), ``rx_valid, rx_data`` in,
 ``rx_credit`` out, ``init_done_a/b/c`` in (synchronized inside), ``wr_en,
