@@ -18,10 +18,16 @@ set_input_delay -clock CLK -max 4.0 $test_straps
 set_false_path -setup -from [get_ports TEST_MODE]
 
 # SCAN_EN changes only in scan shift, where CLK runs at 40 ns and sign-off
-# times it in mode shift. Its setup is checked here at two core periods,
-# which the shift period covers more than twice over.
-set_multicycle_path -setup 2 -from [get_ports SCAN_EN]
-set_multicycle_path -hold 1 -from [get_ports SCAN_EN]
+# times it in mode shift against the tester's latest change at 10 ns, which
+# leaves 30 ns. Here its setup is bounded to four core periods, which less
+# this file's 4 ns input delay leave 30.0 ns, the same budget. The bound is
+# a maximum delay from the port, so that it also replaces the one-period
+# crossing bounds from CLK (functional.tcl), which otherwise hold the scan
+# enable pins in RX_CLK and SCK to 4.5 ns. With two core periods (run 17)
+# and with those crossing bounds (run 18's placement), the repairs after
+# placement and after the tree spent their passes on scan enable pins, which
+# sign-off passes in shift. Hold keeps its check at the launching edge.
+set_max_delay [expr {4 * $core_period}] -from [get_ports SCAN_EN]
 
 # Test clock paths
 # With TEST_MODE free the link and SPI registers are also clocked by CLK

@@ -5,6 +5,7 @@
 # port budgets follow the tree and the macro pins lose their ideal lead.
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] copies.tcl]
+source [file join [file dirname [info script]] clock_repair.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -12,6 +13,7 @@ set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLOW_SDC_FILE)} message]} {
     utl::error FLW 978 "constraints with the tree: $message"
 }
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # Latest rising arrival of CLK at a pin, at the slow corner
@@ -118,6 +120,12 @@ proc bank_lead {gate_name leaf_arrival} {
     return [expr {$leaf_arrival - $latest}]
 }
 
+# Each bank gate drives the clock pins of its two SRAMs, 550 um apart, and
+# the tree builder leaves that net unbuffered: on run 17 bank 2's gate
+# output had 1.51 ns of slew at the slow corner. A strong buffer right behind
+# each gate drives it, and the lead below is measured with it.
+buffer_macro_clocks $::macro_clock_gates sg13g2_buf_16
+
 set bias [dict create]
 foreach gate_name $::macro_clock_gates {
     dict set bias $gate_name 0.3
@@ -183,6 +191,12 @@ if {!$settled} {
 # their constraints restored after it.
 set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
 set_false_path -to $transmit_outputs
+# Slew and capacitance first: the flow runs no design repair after the
+# tree, and on run 17 a receive FIFO entry's clock gate enable came out of a
+# nor4_1 into 219 fF with 5.63 ns of slew at sign-off.
+estimate_parasitics -placement
+repair_design_helper
+estimate_parasitics -placement
 repair_timing_helper
 unset_path_exceptions -to $transmit_outputs
 clear_blocked_square

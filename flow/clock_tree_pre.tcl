@@ -18,3 +18,5 @@ if {[llength $::macro_clock_gates] != 4} {
     utl::error FLW 970 "found [llength $::macro_clock_gates] bank clock gates, not 4"
 }
 utl::info FLW 971 "bank clock gates taken off $::macro_clock_root until the tree is built"
+
+source [file join [file dirname [info script]] sram_diodes.tcl]

@@ -79,6 +79,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_groups.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_detail_place.tcl
@@ -94,7 +95,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.2
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

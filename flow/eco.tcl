@@ -73,9 +73,11 @@ set before [net_pins $block]
 
 # Clock nets
 #
-# Behind each bank clock gate a strong buffer, and a buffer of their own for
-# clock sinks far from their leaf driver (flow/clock_repair.tcl). The bank
-# gates are found as the tree stage finds them.
+# Behind each bank clock gate a strong buffer, where the tree stage did not
+# put one (runs before 18), and, with ECO_CLOCK_SPLIT_UM set, a buffer of
+# their own for clock sinks further than that from their leaf driver
+# (flow/clock_repair.tcl). The bank gates are found as the tree stage finds
+# them.
 remove_fillers
 set bank_gates {}
 foreach inst [$block getInsts] {
@@ -86,13 +88,27 @@ foreach inst [$block getInsts] {
 if {[llength $bank_gates] != 4} {
     utl::error FLW 958 "found [llength $bank_gates] bank clock gates, not 4"
 }
-buffer_macro_clocks $bank_gates sg13g2_buf_16
-split_far_clock_sinks 200.0 80.0 sg13g2_buf_8 clock_split
+if {[$block findInst macro_clkbuf_0] eq "NULL"} {
+    buffer_macro_clocks $bank_gates sg13g2_buf_16
+}
+if {[info exists ::env(ECO_CLOCK_SPLIT_UM)] && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
+    split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_UM) 80.0 sg13g2_buf_8 clock_split
+}
+
+# Cells before the repair, with their masters
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
 
 # Repair
 #
 # New and changed nets are timed from their placement from here on, with
-# the flow's slew target of 0.75 ns (flow/flow.sdc).
+# the flow's slew target of 0.75 ns (flow/flow.sdc) and the flow's wire
+# estimate (flow/wire_rc.tcl), which matched sign-off's extraction of run 17
+# at the median endpoint. Run 17's second ECO timed wires at 1.4 times the
+# capacitance and 1.3 times the resistance, read about 0.8 ns pessimistic
+# at the median, and added 1,219 buffers in one pass.
 #
 # Slew and capacitance first (sign-off's electrical check), then setup and
 # hold. The transmit ports are left out, as after the tree: with both corners
@@ -105,14 +121,10 @@ split_far_clock_sinks 200.0 80.0 sg13g2_buf_8 clock_split
 # the rise at the pins) on the inputs that carry scan data and test
 # stimuli, so that the scan inputs' hold in shift is repaired too; only a
 # minimum delay is added, so no setup path is added.
-#
-# The platform's wire RC reads low against sign-off's extraction: on run 17
-# a receive FIFO to queue path took 8.41 ns extracted and 7.49 ns estimated
-# from its placement, with net capacitances 20 to 45% higher. The repair
-# therefore times wires at 1.4 times the capacitance and 1.3 times the
-# resistance per micron.
-set_wire_rc -signal -resistance [expr {1.3 * 2.07259e-03}] -capacitance [expr {1.4 * 1.73072e-04}]
+source [file join $flow_dir wire_rc.tcl]
 estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
 set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
 set_false_path -to $transmit_outputs
 set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {RX_VALID RX_DATA* TX_CREDIT SPI_CS_N}]
@@ -121,9 +133,6 @@ set_case_analysis 0 [get_ports SCAN_EN]
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 unset_case_analysis [get_ports SCAN_EN]
 repair_timing -hold -hold_margin 0.08 -verbose
-set_case_analysis 0 [get_ports SCAN_EN]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
-unset_case_analysis [get_ports SCAN_EN]
 report_worst_slack -max
 report_worst_slack -min
 unset_path_exceptions -to $transmit_outputs
@@ -131,31 +140,27 @@ write_db [file join $::env(ECO_OUT) eco_repaired.odb]
 
 # Legalization
 #
-# The repair adds about 3,000 buffers along the long nets, some over macros
-# and in the channels that carry no rows. As in the flow, a new cell that
-# lies in a copy's band joins that band's group (flow/place_groups.tcl):
-# left out, the placer pushed them out of the exclusive bands, and 4,800
-# cells moved over 50 um (SRAM antenna diodes 450 um from their pins). The
-# placer's default reach (500 sites and 100 rows) left 24 cells unplaced
-# beside bank 2 and the receive link.
+# Only new and resized cells move: every other cell is locked while the
+# detailed placer runs, and placed again after it. Run 16's and run 17's
+# ECOs let the placer move any cell, and legalization moved 1,730 cells
+# over 50 um in the strips under bank 2, which undid the repair (run 16) or
+# crowded global routing (run 17). As in the flow, a new cell that lies in a
+# copy's band joins that band's group (flow/place_groups.tcl).
 source [file join $flow_dir place_groups.tcl]
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 996 "[llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others free to move"
 detailed_placement -max_displacement {1000 600}
-
-# Second pass on the legal placement
-#
-# Legalization moves about 1,700 cells more than 50 um where the repair's
-# buffers crowd the strips under the banks, which undoes part of the repair
-# (run 16). One more round times the legal placement and legalizes again.
-estimate_parasitics -placement
-set_false_path -to $transmit_outputs
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports SCAN_EN]
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal
-unset_case_analysis [get_ports SCAN_EN]
-repair_timing -hold -hold_margin 0.08
-unset_path_exceptions -to $transmit_outputs
-source [file join $flow_dir place_groups.tcl]
-detailed_placement -max_displacement {1000 600}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 utl::info FLW 992 [format "closest copies of a single-logic register: %.1f um" [single_copy_gap $block]]
 

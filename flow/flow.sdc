@@ -10,3 +10,13 @@ source $::env(FLOW_CONSTRAINTS)
 # 0.6 ns. Sign-off holds the modes to Liberty's and their own SDC's limits;
 # this one binds only the flow.
 set_max_transition 0.75 [current_design]
+
+# Transmit ports before the tree
+# TX_CLK is forwarded from RX_CLK through the clock tree, so until the tree
+# exists it is ideal and the transmit ports and RX_CREDIT read up to 4.8 ns
+# short (run 17, placement), while with the tree they pass at sign-off. The
+# placement repair spent its passes on them, so they are left out until the
+# tree is built; from then on they are timed as in sign-off's modes.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    set_false_path -to [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
+}

@@ -12,3 +12,6 @@ foreach blockage [$block getBlockages] {
         odb::dbBlockage_destroy $blockage
     }
 }
+
+# Timing-driven placement weighs nets with the wire estimate of the repairs
+source [file join [file dirname [info script]] wire_rc.tcl]

@@ -35,61 +35,9 @@ foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Antenna diodes at the SRAMs
-#
-# The macros' abstracts carry no antenna values, so the router's antenna
-# repair cannot see a long wire into a macro input, nor one from a macro
-# output to a gate. Each macro input and each gate that a macro drives gets
-# a diode beside it. A diode inside a copy's band joins that copy's group.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set dbu [$block getDbUnitsPerMicron]
-set offset [expr {round(4.0 * $dbu)}]
+# The antenna diodes at the SRAMs are placed before the tree
+# (flow/sram_diodes.tcl), so that the repairs after it see their load.
 
-proc add_diode {block master net x y group} {
-    set name "sram_antenna_$::sram_diode_count"
-    incr ::sram_diode_count
-    set diode [odb::dbInst_create $block $master $name]
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    if {$group ne "NULL"} {
-        $group addInst $diode
-    }
-}
-set ::sram_diode_count 0
-
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set macro_box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set pin_box [$iterm getBBox]
-        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-        if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-            set y [expr {[$macro_box yMin] - $offset - [$diode_master getHeight]}]
-        } else {
-            set y [expr {[$macro_box yMax] + $offset}]
-        }
-        if {[$iterm isInputSignal]} {
-            add_diode $block $diode_master $net $x $y NULL
-            continue
-        }
-        foreach sink [$net getITerms] {
-            set sink_inst [$sink getInst]
-            if {![$sink isInputSignal] || [[$sink_inst getMaster] isBlock]} {
-                continue
-            }
-            lassign [$sink_inst getLocation] sink_x sink_y
-            add_diode $block $diode_master $net $sink_x $sink_y [$sink_inst getGroup]
-        }
-    }
-}
-utl::info FLW 981 "$::sram_diode_count antenna diodes added at the SRAMs"
 
 global_connect
 clear_blocked_square
