@@ -29,6 +29,17 @@ set_false_path -setup -from [get_ports TEST_MODE]
 # sign-off passes in shift. Hold keeps its check at the launching edge.
 set_max_delay [expr {4 * $core_period}] -from [get_ports SCAN_EN]
 
+# Scan inputs in shift
+# In shift the tester changes RX_DATA, RX_VALID, TX_CREDIT and SPI_CS_N 2 ns
+# after CLK rises at the pins (shift.sdc), and they feed the chains' first
+# flops, which CLK reaches only after the tree. Here those inputs are timed
+# against RX_CLK and SCK, and their paths into CLK registers are crossings
+# without a hold check, so no repair saw them: run 18's tree left -1.25 ns
+# of hold at the slow corner in shift. The tester's earliest change is added
+# as a minimum delay against CLK, so that hold repair covers them; no
+# maximum delay is added, so no setup path is added.
+set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {RX_VALID RX_DATA* TX_CREDIT SPI_CS_N}]
+
 # Test clock paths
 # With TEST_MODE free the link and SPI registers are also clocked by CLK
 # through the test muxes. Their ports are timed against CLK by the tester in

@@ -182,6 +182,115 @@ if {!$settled} {
     utl::warn FLW 976 "an SRAM clock lead is outside 0.6 to 0.9 ns"
 }
 
+# Test clock muxes
+#
+# In TEST_MODE the link and SPI domains take CLK through their test muxes
+# (rtl/clock_reset.sv). The tree builder hangs each mux's CLK input on a
+# register leaf of the CLK tree, so in shift those domains' registers are
+# clocked one tree late: on run 18's first tree the receive mux's CLK input
+# had 2.14 ns at the slow corner and tx_fifo's head registers 4.89 ns,
+# against about 3.0 ns at the CLK register leaves. That broke the port skew
+# in shift (run 17: 1.45 ns against 1.2) and made the hold repair put delay
+# cells into the transmit FIFO's read mux, which the functional paths share.
+# Each mux's CLK input is moved to the tree net that brings its domain's
+# registers nearest the CLK register leaves, with the same prediction and
+# correction as the bank gates above.
+proc domain_registers {block net_name} {
+    set pins {}
+    dict for {name depth} [tree_nets $block $net_name] {
+        foreach iterm [[$block findNet $name] getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [string match "sg13g2_sdfrbpq_*" $master]} {
+                lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+        }
+    }
+    return $pins
+}
+
+proc domain_arrival {pins} {
+    set sum 0.0
+    set count 0
+    for {set i 0} {$i < [llength $pins]} {incr i 8} {
+        set sum [expr {$sum + [clock_arrival [lindex $pins $i]]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+set test_muxes {
+    u_core/u_clock_reset/u_rx_clock_mux/u_cell
+    u_core/u_clock_reset/u_spi_clock_mux/u_cell
+    u_core/u_clock_reset/u_spi_falling_mux/u_cell
+}
+set mux_bias [dict create]
+foreach mux_name $test_muxes {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+        utl::error FLW 997 "no test clock mux $mux_name"
+    }
+    set registers [domain_registers $block [[[$mux findITerm X] getNet] getName]]
+    if {![llength $registers]} {
+        utl::error FLW 998 "no registers behind $mux_name"
+    }
+    dict set mux_registers $mux_name $registers
+    dict set mux_bias $mux_name 0.0
+}
+for {set round 0} {$round < 4} {incr round} {
+    set moved {}
+    foreach mux_name $test_muxes {
+        set mux [$block findInst $mux_name]
+        set input [$mux findITerm A1]
+        set input_arrival [clock_arrival $mux_name/A1]
+        set behind [expr {[domain_arrival [dict get $mux_registers $mux_name]] - $input_arrival}]
+        set target [expr {$leaf_arrival - $behind}]
+        lassign [$mux getLocation] mux_x mux_y
+        set best ""
+        set best_score ""
+        foreach candidate $candidates {
+            lassign $candidate name x y arrival
+            set distance [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]
+            if {$distance > 1500.0 || [llength [[$block findNet $name] getITerms]] > 8} {
+                continue
+            }
+            set predicted [expr {$arrival + 0.0003 * $distance + [dict get $mux_bias $mux_name]}]
+            set score [expr {abs($predicted - $target) + 0.0001 * $distance}]
+            if {$best_score eq "" || $score < $best_score} {
+                set best $name
+                set best_score $score
+                dict set mux_prediction $mux_name $predicted
+                dict set mux_behind $mux_name $behind
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 999 "no tree net within 1.5 mm of $mux_name"
+        }
+        if {[[$input getNet] getName] ne $best} {
+            $input disconnect
+            $input connect [$block findNet $best]
+        }
+        dict set mux_net $mux_name $best
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+    set settled 1
+    foreach mux_name $test_muxes {
+        set input_arrival [clock_arrival $mux_name/A1]
+        set domain [domain_arrival [dict get $mux_registers $mux_name]]
+        set error [expr {$input_arrival - [dict get $mux_prediction $mux_name]}]
+        dict set mux_bias $mux_name [expr {[dict get $mux_bias $mux_name] + $error}]
+        utl::info FLW 954 [format "round %d: %s on %s, its registers at %.3f ns against %.3f at the CLK leaves" \
+            $round $mux_name [dict get $mux_net $mux_name] $domain $leaf_arrival]
+        if {abs($domain - $leaf_arrival) > 0.3} {
+            set settled 0
+        }
+    }
+    if {$settled} {
+        break
+    }
+}
+
 # Timing repair with the tree
 #
 # With both corners loaded the forwarded TX_CLK takes the other corner's

@@ -24,10 +24,13 @@ utl::info FLW 980 "non-default rule removed from $cleared nets"
 # gets more of Metal2 to Metal5, because in run 13 it stayed at 2,200
 # overflow after 15 iterations around rows B and C, where the nets between
 # the spines cross. On the same database these adjustments gave 288 after
-# 15 iterations, and 0.5, 0.35, 0.1 and 0.1 gave 461.
+# 15 iterations, and 0.5, 0.35, 0.1 and 0.1 gave 461. Run 18's first
+# tree (95,753 nets, 11.4 m of wire, a quarter more than run 17) ended with
+# 88 overflows after 30 iterations at 0.4 and 0.25 on Metal2 and Metal3, so
+# those two give a little more.
 # GLOBAL_ROUTE_ADJUSTMENTS (layer and value pairs) overrides them for a
 # variant.
-set adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1}
+set adjustments {Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 if {[info exists ::env(GLOBAL_ROUTE_ADJUSTMENTS)] && $::env(GLOBAL_ROUTE_ADJUSTMENTS) ne ""} {
     set adjustments $::env(GLOBAL_ROUTE_ADJUSTMENTS)
 }
