@@ -72,6 +72,14 @@ set_false_path -hold -from [get_clocks CLK] -to [get_clocks RX_CLK]
 set_false_path -hold -from [get_clocks SCK] -to [get_clocks CLK]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCK]
 
+# The link and SPI domains share no functional path, but a scan chain may
+# run from a link-domain register or lockup latch into an SPI register's
+# scan input, which these modes time with the scan enable low (run 18: a
+# lockup latch into the MISO register, -0.47 ns against a 5 ns window
+# between unrelated edges). That pair gets the same bound.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_CLK] -to [get_clocks SCK]
+set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks SCK]
+
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound
 # into CLK counts from SCK falling, so it is the master's 35 ns plus 10 ns on
 # the chip.

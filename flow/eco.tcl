@@ -136,6 +136,33 @@ repair_timing -hold -hold_margin 0.08 -verbose
 report_worst_slack -max
 report_worst_slack -min
 unset_path_exceptions -to $transmit_outputs
+
+# Transmit ports
+#
+# The repair leaves them out (above), so the buffers that placement put on
+# their paths keep their size. On run 18's tree RX_CREDIT missed by 0.63 ns
+# at the slow corner: the credit register sits with the receive link, and
+# four buffers of drive 2 and 4 carry it to its pad. Each buffer of drive 4
+# or less on the latest path to a transmit port becomes a buf_8; the ports'
+# slack is then judged by sign-off, one corner at a time.
+set upsized 0
+foreach port $transmit_outputs {
+    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || [get_ports -quiet [get_full_name $pin]] ne ""} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^sg13g2_buf_[124]$} [get_property $cell ref_name]]} {
+                replace_cell $cell sg13g2_buf_8
+                incr upsized
+            }
+        }
+    }
+}
+utl::info FLW 959 "$upsized buffers on the transmit ports' paths sized up to sg13g2_buf_8"
+estimate_parasitics -placement
 write_db [file join $::env(ECO_OUT) eco_repaired.odb]
 
 # Legalization
