@@ -212,12 +212,16 @@ utl::info FLW 993 "$changed nets routed again"
 # The resizer cannot rebuffer from the router's incremental state of a
 # database read from disk (RSZ-0074), so the repair estimates new nets from
 # their placement, and global route then runs whole. Detailed routing keeps
-# the wires that are left and routes only the nets without them.
+# the wires that are left and routes only the nets without them, so the
+# guides matter only for those; global route may therefore end with some
+# overflow (-allow_congestion), which run 17's second ECO stopped on, and
+# detailed routing is judged by its own violation count. The adjustments
+# are the flow's (flow/global_route_pre.tcl).
 source [file join $flow_dir routing_layers.tcl]
-foreach {layer adjustment} {Metal2 0.4 Metal3 0.25 Metal4 0.1 Metal5 0.1} {
+foreach {layer adjustment} {Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 30 -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
 
 # Antennas on the global route first, as the flow repairs them: run 16's
 # ECO left 166 for the rounds after detailed routing, each of which took a
@@ -226,8 +230,9 @@ repair_antennas -iterations 5
 check_placement -verbose
 detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
 
-# Antennas of the routed nets, as the flow repairs them after routing
-for {set round 0} {$round < 5 && [check_antennas]} {incr round} {
+# Antennas of the routed nets, as the flow repairs them after routing, in
+# at most three rounds (each reruns the router's first passes)
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
 }
