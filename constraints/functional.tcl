@@ -62,23 +62,18 @@ set_false_path -hold -from [get_ports RST_N]
 # That keeps each Gray pointer to one changing bit in flight, and lets the
 # FIFO words and SPI command registers settle before the pointer or toggle
 # that qualifies them has left its two-flop synchronizer. Hold has no
-# meaning between unrelated clocks.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_CLK] -to [get_clocks CLK]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks RX_CLK]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks SCK] -to [get_clocks CLK]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCK]
-set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks CLK]
-set_false_path -hold -from [get_clocks CLK] -to [get_clocks RX_CLK]
-set_false_path -hold -from [get_clocks SCK] -to [get_clocks CLK]
-set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCK]
-
-# The link and SPI domains share no functional path, but a scan chain may
-# run from a link-domain register or lockup latch into an SPI register's
-# scan input, which these modes time with the scan enable low (run 18: a
-# lockup latch into the MISO register, -0.47 ns against a 5 ns window
-# between unrelated edges). That pair gets the same bound.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_CLK] -to [get_clocks SCK]
-set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks SCK]
+# meaning between unrelated clocks. The link and SPI domains share no
+# functional path, but a scan chain may run from one into the other, and
+# these modes time scan inputs with the scan enable low (run 18's chains: a
+# lockup latch of the link domain into the MISO register's scan input,
+# -0.47 ns against a 5 ns window between unrelated edges). So each clock's
+# bound covers both other clocks, whichever pairs a placement's chains make.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks RX_CLK] -to [get_clocks {CLK SCK}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks {RX_CLK SCK}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks SCK] -to [get_clocks {CLK RX_CLK}]
+set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks {CLK SCK}]
+set_false_path -hold -from [get_clocks CLK] -to [get_clocks {RX_CLK SCK}]
+set_false_path -hold -from [get_clocks SCK] -to [get_clocks {CLK RX_CLK}]
 
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound
 # into CLK counts from SCK falling, so it is the master's 35 ns plus 10 ns on
