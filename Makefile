@@ -104,17 +104,18 @@ ci: mutants upsets place early check-floorplan own-checks
 # Sign-off, then the project's own checks on the routed chip. Every step
 # runs; the target fails if any of them failed.
 SIM := $(BUILD)/sim
+SIGNOFF_OUT := $(BUILD)/signoff/delgany
 
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) --out $(BUILD)/signoff/delgany || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-final || status=1; \
 	exit $$status
 
 own-final:
 	status=0; \
 	FINAL_ODB=$(FINAL)/6_final.odb FINAL_DEF=$(FINAL)/6_final.def FLOW_GDS=$(FINAL)/6_final.gds FINAL_GDS=$(GDS) \
-		SIGNOFF_OUT=$(BUILD)/signoff/delgany tests/own_checks.sh final || status=1; \
+		SIGNOFF_OUT=$(SIGNOFF_OUT) tests/own_checks.sh final || status=1; \
 	sim/netlist_sim.sh reset_outputs $(FINAL)/6_final.v $(SIM)/reset_outputs || status=1; \
 	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist || status=1; \
 	sim/netlist_sim.sh read_latency $(FINAL)/6_final.v $(SIM)/read_latency || status=1; \
