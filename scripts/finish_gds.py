@@ -64,13 +64,15 @@ SMALL_SQUARES = {"step": (2.5, 2.5), "clearance": 1.0, "gap": 1.0, "shapes": [(N
 # of the die against 35%, 800 um windows down to 18.8% against 25%, run 16).
 # They keep 0.45 um, and their passes are placed polygon by polygon (no
 # common grid), with bars between the vertical wires and 1 um squares last.
-# Metal2 takes 4.2 um squares in open areas.
+# Metal2 takes 4.2 um squares in open areas. The bars are 1.0 um wide, the
+# kit's minimum fill width (MnFil.a1): at 0.6 um the kit's deck found
+# 74,126 Metal2 and 78,704 Metal4 markers on run 17's GDS.
 def near_passes(square):
     edge = (5.0 - square) / 2
     return [
         {"step": (5.0, 5.0), "clearance": 0.45, "gap": 0.8, "free": True,
          "shapes": [(None, (edge, edge, 5.0 - edge, 5.0 - edge))]},
-        {"step": (1.2, 5.0), "clearance": 0.45, "gap": 0.6, "free": True, "shapes": [(None, (0.3, 0.3, 0.9, 4.7))]},
+        {"step": (1.6, 5.0), "clearance": 0.45, "gap": 0.6, "free": True, "shapes": [(None, (0.3, 0.3, 1.3, 4.7))]},
         {"step": (2.1, 2.1), "clearance": 0.45, "gap": 0.7, "free": True, "shapes": [(None, (0.35, 0.35, 1.75, 1.75))]},
         {"step": (1.45, 1.45), "clearance": 0.45, "gap": 0.45, "free": True,
          "shapes": [(None, (0.225, 0.225, 1.225, 1.225))]},
