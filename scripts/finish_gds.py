@@ -93,6 +93,11 @@ PASSES = {"FEOL": FEOL_PASSES, "Metal1": [BIG_SQUARES, ROW_BARS],
           "TopMetal1": [TOP_SQUARES], "TopMetal2": [TOP_SQUARES]}
 
 
+# The kit's minimum space between fill shapes (MnFil.b, TMnFil.b)
+FILL_SPACING = {"Metal1": 0.42, "Metal2": 0.42, "Metal3": 0.42, "Metal4": 0.42, "Metal5": 0.42,
+                "TopMetal1": 3.0, "TopMetal2": 3.0}
+
+
 def fail(message):
     print(f"FAIL {message}")
     sys.exit(1)
@@ -330,7 +335,12 @@ def main():
                                 remaining, db.Vector(fill_pass["gap"], fill_pass["gap"]), untouched)
             fill_pass["placed"] = sum(instance.cell_inst.size() for instance in scratch.each_inst()
                                       if instance.cell_index == fill_pass["cell"]) - before
-            region = remaining + untouched
+            # The parts left by one pass can overlap, and a later pass with
+            # its own origin in each polygon then put fill on overlapping
+            # footprints: the kit's deck found 214 Metal2 and 41 Metal4
+            # fill spacing markers on run 17's GDS (0.36 um, two bars of
+            # one pass whose footprints overlapped). The region is merged.
+            region = (remaining + untouched).merged()
 
     # Fill shapes go flat into the top cell
     scratch.flatten(True)
@@ -339,6 +349,25 @@ def main():
         shapes = scratch.shapes(index(f"{name}.filler"))
         fill_count[name] = shapes.size()
         top.shapes(index(f"{name}.filler")).insert(shapes)
+
+    # Fill closer than the kit's fill spacing to other fill goes. With its
+    # own origin in each polygon, klayout's fill can put footprints of one
+    # pass over each other where polygons meet: after merging each pass's
+    # region, 29 Metal2 and 15 Metal4 pairs on run 17's GDS still stood
+    # 0.33 to 0.42 um apart (the kit's deck asks 0.42, MnFil.b).
+    for name, spacing in FILL_SPACING.items():
+        layer = index(f"{name}.filler")
+        raw = db.Region(top.shapes(layer))
+        raw.merged_semantics = False
+        markers = db.Region(top.shapes(layer)).space_check(um(spacing)).polygons(1)
+        if markers.is_empty():
+            continue
+        kept = raw.not_interacting(markers)
+        removed = raw.count() - kept.count()
+        top.shapes(layer).clear()
+        top.shapes(layer).insert(kept)
+        fill_count[name] -= removed
+        print(f"{name}: {removed} fill shapes closer than {spacing} um to other fill removed")
     layout.delete_cell(scratch.cell_index())
     for fill_pass in passes:
         if layout.is_valid_cell_index(fill_pass["cell"]):
