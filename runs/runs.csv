@@ -19,3 +19,6 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 18,009,timing ECO,-8.39,-2074,-0.39,0,0,,run 16 after the second ECO script in its first version (placement estimates at the platform's RC; no second pass); sign-off's timing group at slow; clock slew at typ passes; legalization moved 1730 cells over 50 um
 19,009,detailed route,-3.27,-1382,-0.52,0,0,2065437,run 17: RTL of commit 9e1c931 and the flow's slew target of 0.75 ns; 8 threads; sign-off's timing group on the final database without an ECO
 20,009,timing ECO stopped,,,,,,,second ECO script on run 17 (RC scaled and two repair passes): global route ended with congestion (GRT-0116) on 12611 gcells around bank 2 and rows B and C
+21,010,placement,-0.32,,,,,,run 18 placement (RTL of commit f5b3275; scaled wire estimate; SCAN_EN still a four-period multicycle): one endpoint under zero in the flow's view with ideal clocks
+22,010,global route failed,-2.45,-45.1,-0.83,88,,,run 18's first tree (variant r18a): test mux inputs on register leaves; 2325 hold buffers; sign-off-style slow func session on the tree's placement estimate; GRT-0116 with 88 overflows on 95753 nets
+23,010,global route,-1.99,-24.7,-1.74,0,,,run 18 (tree and routing with the flow of commit 81944d7): 102 hold buffers; 10687060 um of global route; slack from a sign-off-style slow func session on the placement estimate of 5_1_grt.odb (65 setup and 21 hold endpoints under zero); not sign-off
