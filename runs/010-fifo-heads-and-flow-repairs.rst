@@ -188,8 +188,10 @@ violation after 15 passes at about 18:57 (56,973 after the first pass, 97
 after the eleventh; run 17 had 35,186 after the first and none after the
 fifth), most of the late ones Metal2 shorts and spacing, about ten minutes
 a pass. The first antenna round's routing then went from 4,661 violations
-to none in 12 passes, about 30 minutes, and the second round was running
-when this record was written. So run 18 has no final database yet, and no sign-off run, ECO or
+to none in 12 passes, about 30 minutes, the second from 484 to none in 7
+passes by 19:45, and a third round (211 violations after its first pass)
+was running when the session ended. Each round's diodes reopen the
+routing, and the flow allows up to five rounds; run 17 needed two. So run 18 has no final database yet, and no sign-off run, ECO or
 own checks; the ECO script (one repair pass, unchanged cells locked while
 legalizing, global route allowed to end with overflow) has not run either.
 
