@@ -54,11 +54,17 @@ cts:
 grt:
 	$(ORFS) grt
 
+# Detailed routing and the stages after it run at a thread count of their
+# own, so that a rebuild repeats the routing of record (run 18: 12 threads).
+ROUTE_CORES ?= 12
+
 route:
-	$(ORFS) route
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 final:
-	$(ORFS) finish
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # Timing ECO on the routed chip, timed on sign-off's own extraction of the
 # flow's final database. The extraction run's verdict also counts the
@@ -78,12 +84,13 @@ eco: final
 	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
-# The final GDS with the seal ring and density fill added
+# The final GDS with the seal ring and density fill added, in a folder named
+# after the stage, as sign-off reads it (signoff/delgany.toml)
 FINAL := $(ECO_RESULTS)
-GDS := $(BUILD)/gds/delgany.gds
+GDS := $(BUILD)/gds/eco/delgany.gds
 
 gds: eco
-	mkdir -p $(BUILD)/gds
+	mkdir -p $(dir $(GDS))
 	$(PYTHON_EXE) scripts/finish_gds.py $(FINAL)/6_final.gds $(GDS)
 
 # Checks on the detailed placement, as CI runs them. The copies of the

@@ -9,7 +9,7 @@ stage = "eco"
 [files]
 synth = "build/flow/results/ihp-sg13g2/delgany/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/delgany/$stage/6_final.odb"
-gds = "build/gds/delgany.gds"
+gds = "build/gds/$stage/delgany.gds"
 
 # Modes
 [[mode]]
