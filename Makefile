@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/base
 
 .PHONY: all bench mutants upsets model model-faults synth floorplan place-gp place \
-	cts grt route final eco gds early check-floorplan own-checks own-final ci signoff clean
+	cts grt route final eco gds early check-floorplan own-checks own-final ci signoff pictures clean
 
 all: gds
 
@@ -131,6 +131,15 @@ own-final:
 	tests/sim_faults.sh $(RESULTS)/1_2_yosys.v $(FINAL)/6_final.odb $(FINAL)/6_final.v $(SIM) || status=1; \
 	$(MAKE) --no-print-directory upsets || status=1; \
 	exit $$status
+
+# The pictures in doc/images, from a run's final database: the layout from
+# its DEF (flow/layout_image.py) and the congestion map of the flow's final
+# report, scaled down with ImageMagick
+PICTURE_RUN ?= base
+
+pictures:
+	klayout -b -r flow/layout_image.py -rd def_file=$(BUILD)/flow/results/ihp-sg13g2/delgany/$(PICTURE_RUN)/6_final.def -rd png=doc/images/routed.png
+	convert $(BUILD)/flow/reports/ihp-sg13g2/delgany/$(PICTURE_RUN)/final_congestion.webp.png -resize 550x550 -colors 64 doc/images/congestion.png
 
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/model $(BUILD)/own_checks

@@ -79,6 +79,14 @@ set before [net_pins $block]
 # (flow/clock_repair.tcl). The bank gates are found as the tree stage finds
 # them.
 remove_fillers
+
+# Cells before any change, with their masters: only cells that are not in
+# this list, or whose master changed, move in legalization
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
 set bank_gates {}
 foreach inst [$block getInsts] {
     if {[regexp {^u_core/u_bank[0-3]/u_clock_gate/u_cell$} [$inst getName]]} {
@@ -88,18 +96,24 @@ foreach inst [$block getInsts] {
 if {[llength $bank_gates] != 4} {
     utl::error FLW 958 "found [llength $bank_gates] bank clock gates, not 4"
 }
-if {[$block findInst macro_clkbuf_0] eq "NULL"} {
+# insert_buffer gives the buffer the gate's hierarchy and a number after
+# the name (u_core/u_bank0/u_clock_gate/macro_clkbuf_0N), so the tree
+# stage's buffers are found by the pattern. Run 18's first ECO looked for
+# the bare name, put a second buffer behind each gate and stopped in
+# legalization (DPL-0033), since the new buffers were already locked.
+set macro_buffers 0
+foreach inst [$block getInsts] {
+    if {[string match {*/u_clock_gate/macro_clkbuf_*} [$inst getName]]} {
+        incr macro_buffers
+    }
+}
+if {$macro_buffers == 0} {
     buffer_macro_clocks $bank_gates sg13g2_buf_16
 }
 if {[info exists ::env(ECO_CLOCK_SPLIT_UM)] && $::env(ECO_CLOCK_SPLIT_UM) ne ""} {
     split_far_clock_sinks $::env(ECO_CLOCK_SPLIT_UM) 80.0 sg13g2_buf_8 clock_split
 }
 
-# Cells before the repair, with their masters
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [[$inst getMaster] getName]
-}
 
 # Repair
 #
@@ -121,6 +135,16 @@ foreach inst [$block getInsts] {
 # the rise at the pins) on the inputs that carry scan data and test
 # stimuli, so that the scan inputs' hold in shift is repaired too; only a
 # minimum delay is added, so no setup path is added.
+#
+# Slew and capacitance are repaired once on sign-off's extraction before
+# that: run 18's global route met its overflow by detours, so 283 nets are
+# routed more than twice their pins' box and 300 um longer (up to 4.2 mm
+# for 0.54 mm), and the placement estimate saw 0.12 pF where sign-off
+# extracted 1.03 pF (bank 1's BIST address). New nets have no extracted
+# parasitics in this pass; the estimate below times them.
+if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+    utl::warn FLW 989 "repair_design on the extraction stopped: $message"
+}
 source [file join $flow_dir wire_rc.tcl]
 estimate_parasitics -placement
 report_worst_slack -max

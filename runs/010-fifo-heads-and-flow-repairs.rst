@@ -81,45 +81,6 @@ placement (stages 1 to 3) ran with the flow of commit 45f7cd4 while the
 scan enable was still a four-period multicycle; the tree, the routing and
 the final report ran with the flow of commit 81944d7.
 
-DRC on run 17's GDS
--------------------
-
-Sign-off's drc ran on run 17's GDS with seal ring and fill (build/gds of
-commit 7590038's fill script, 9,832 s with 4 cores; build/signoff/r17_drc).
-Density passed on every layer. The markers:
-
-.. list-table::
-   :header-rows: 1
-
-   * - rule
-     - markers
-     - cause
-     - fix
-   * - M2Fil.a1, M4Fil.a1
-     - 74,126 and 78,704
-     - the fill bars between vertical wires were 0.6 um wide, the kit asks
-       1.0
-     - 1.0 um bars on a 1.6 um step (scripts/finish_gds.py)
-   * - M2Fil.b, M4Fil.b
-     - 214 and 41
-     - fill shapes 0.33 to 0.42 um apart: two shapes of one pass whose
-       footprints overlapped, where the left-over parts of the pass before
-       overlapped and each part was filled with its own origin
-     - each pass's region is merged, and fill closer than the kit's fill
-       spacing to other fill is removed (44 Metal2 and 24 Metal4 shapes on
-       run 17's GDS)
-   * - TV2.a, TV2.b, TM2.b
-     - 20, 20 and 1
-     - the pad straps of run 17's floorplan, as on run 16
-     - already fixed from the next floorplan (commit bfb4090); run 18 has
-       the new straps
-
-With the changed script, run 17's GDS has no fill narrower than 1.0 um and
-none closer than 0.42 um to other fill on Metal1 to Metal5, by a klayout
-width and space check on the fill layers (not the kit's deck), and the
-densities are as before (Metal2 42.3% of the die, windows 28.5 to 65.3%).
-The kit's deck has not run on a GDS of the changed script.
-
 Global route of run 18 ended with no overflow after 30 iterations
 (10,687,060 um on 93,947 nets, 30.9% of the resources; run 17 had
 9,093,931 um on 88,064 nets), followed by five rounds of antenna repair:
@@ -234,73 +195,3 @@ width and space check on the fill layers (not the kit's deck), and the
 densities are as before (Metal2 42.3% of the die, windows 28.5 to 65.3%).
 The kit's deck has not run on a GDS of the changed script.
 
-Global route of run 18 ended with no overflow after 30 iterations
-(10,687,060 um on 93,947 nets, 30.9% of the resources; run 17 had
-9,093,931 um on 88,064 nets), followed by five rounds of antenna repair:
-the stage took 60 minutes, against 10 on run 17. Sign-off has not run on
-run 18. A timing session in the way sign-off times one corner
-(/opt/signoff/sdc.tcl, the mode's SDC, propagated clocks) but on the
-placement estimate of 5_1_grt.odb at 1.2 R and 1.25 C, so an estimate and
-not sign-off's verdict, read:
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - run 17, sign-off on the routed chip
-     - run 18, estimate at global route
-   * - setup, slow, func
-     - -3.27 ns, 1,337 endpoints
-     - -1.99 ns, 65 endpoints (TNS -24.7 ns)
-   * - recovery, slow
-     - -0.74 ns
-     - -0.08 ns
-   * - hold, slow, func
-     - -0.52 ns
-     - -1.74 ns, 21 endpoints, all RX_DATA and RX_VALID into link_rx
-   * - hold, slow, shift
-     - -0.52 ns
-     - -0.80 ns (the same inputs)
-   * - hold, fast
-     - -0.02 ns (func), -0.08 ns (shift)
-     - -0.74 ns (func), -0.06 ns (shift)
-
-The setup endpoints under zero by unit pair (slow, func):
-
-.. list-table::
-   :header-rows: 1
-
-   * - from, to
-     - endpoints
-     - worst
-   * - rx_fifo read pointer to its head register
-     - 18
-     - -1.99 ns
-   * - copy 2's south decoder to csr and tx_fifo (the read pipeline's voter)
-     - 9
-     - -1.36 ns
-   * - link_rx's credit register to RX_CREDIT
-     - 1
-     - -0.63 ns
-   * - bist_ctrl to bank 2's A_BIST_DIN
-     - 15
-     - -0.53 ns
-   * - scheduler and queue copies to each other
-     - 10
-     - -0.33 ns
-   * - others (bist_ctrl, reset synchronizer to copy 2)
-     - 12
-     - -0.15 ns
-
-The receive inputs' hold comes from RX_CLK's tree: the link registers get
-their clock 3.9 ns after the pin at the slow corner, while the host may
-change the data 1.0 ns after it. The flow's hold repair with both corners
-loaded left them; the ECO repairs hold at slow and fast.
-
-Detailed routing of run 18 started at 17:14 and was still running when
-the session ended: 56,973 violations after the first pass and 97 after the
-tenth (run 17: 35,186 and 26 after the fifth), about ten minutes a pass,
-most of the rest Metal2 shorts and spacing. So run 18 has no final
-database, no sign-off run and no ECO; the ECO script (one repair pass,
-unchanged cells locked while legalizing, global route allowed to end with
-overflow) has not run either.
