@@ -43,27 +43,28 @@ floorplan:
 	$(ORFS) floorplan
 
 place-gp:
-	$(ORFS) 3_3_place_gp
+	$(ORFS) NUM_CORES=$(PLACE_CORES) 3_3_place_gp
 
-place:
-	$(ORFS) place
-
-cts:
-	$(ORFS) cts
-
-grt:
-	$(ORFS) grt
-
-# Detailed routing and the stages after it run at a thread count of their
-# own, so that a rebuild repeats the routing of record (run 18: 12 threads).
+# Placement, the tree, global routing and detailed routing each run at a
+# thread count of their own, so that a rebuild repeats the run of record
+# (run 19: 4 threads to the tree, 6 for global route, 12 for routing).
+PLACE_CORES ?= 4
+GRT_CORES ?= 6
 ROUTE_CORES ?= 12
 
-route:
-	$(ORFS) grt
+place:
+	$(ORFS) NUM_CORES=$(PLACE_CORES) place
+
+cts: place
+	$(ORFS) NUM_CORES=$(PLACE_CORES) cts
+
+grt: cts
+	$(ORFS) NUM_CORES=$(GRT_CORES) grt
+
+route: grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
-final:
-	$(ORFS) grt
+final: route
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # Timing ECO on the routed chip, timed on sign-off's own extraction of the

@@ -77,6 +77,11 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Global placement weighs nets on the kit's wire values, not the scaled
+# estimate of the repairs (flow/global_place.tcl): on the RTL of commit
+# f5b3275 that gave a 2% shorter placement and a global route that met its
+# overflow in 13 iterations instead of 30 or more (runs/012).
+export GPL_WIRE_RC ?= kit
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize_pre.tcl

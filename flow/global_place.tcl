@@ -13,5 +13,12 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Timing-driven placement weighs nets with the wire estimate of the repairs
-source [file join [file dirname [info script]] wire_rc.tcl]
+# Timing-driven placement weighs nets with the wire estimate of the repairs.
+# GPL_WIRE_RC = kit keeps the kit's wire values for this stage alone (the
+# repairs after it still read the scaled ones), for a variant that tests
+# whether the scaled estimate lengthens placement.
+if {[info exists ::env(GPL_WIRE_RC)] && $::env(GPL_WIRE_RC) eq "kit"} {
+    utl::info FLW 996 "global placement on the kit's wire values"
+} else {
+    source [file join [file dirname [info script]] wire_rc.tcl]
+}
