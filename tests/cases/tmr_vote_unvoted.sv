@@ -2,7 +2,8 @@
 // passes its first input through instead of the majority, so an upset in
 // that copy is no longer outvoted and the runs must fail.
 module tmr_vote #(
-    parameter int WIDTH = 1
+    parameter int WIDTH        = 1,
+    parameter bit FULL_COMPARE = 1'b0
 ) (
     input  logic [WIDTH-1:0] a,
     input  logic [WIDTH-1:0] b,
