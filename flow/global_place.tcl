@@ -18,7 +18,7 @@ foreach blockage [$block getBlockages] {
 # repairs after it still read the scaled ones), for a variant that tests
 # whether the scaled estimate lengthens placement.
 if {[info exists ::env(GPL_WIRE_RC)] && $::env(GPL_WIRE_RC) eq "kit"} {
-    utl::info FLW 996 "global placement on the kit's wire values"
+    utl::info FLW 967 "global placement on the kit's wire values"
 } else {
     source [file join [file dirname [info script]] wire_rc.tcl]
 }

@@ -59,4 +59,17 @@ for {set round 0} {$round < 5} {incr round} {
 if {[single_copy_gap $block] < 20.0} {
     utl::error FLW 994 "copies of a single-logic register closer than 20 um"
 }
+
+# Copies held in place
+# The antenna repair of global route legalizes each diode it inserts, and
+# in run 19 that moved one copy of a tx_fifo reset synchronizer to 16.3 um
+# from another. The single logic's copies are locked from here on.
+set held 0
+dict for {key insts} [single_copies $block] {
+    foreach inst $insts {
+        $inst setPlacementStatus LOCKED
+        incr held
+    }
+}
+utl::info FLW 966 "$held copies of single-logic registers locked"
 check_placement -verbose
