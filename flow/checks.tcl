@@ -101,6 +101,25 @@ proc check_macros {} {
 # Supplies: every supply pin of every instance is on a supply net of its
 # kind. With -grid the grid must also reach every pin of VDD and VSS, which
 # needs legal placement; -floorplanning leaves out the unplaced cells.
+# Supply pins as special connections
+#
+# A cell resized after global_connect keeps its supply pins on VDD and VSS
+# but as ordinary connections, and the DEF then lists the supply nets under
+# NETS (run 19: one buf_4 in copy 2's south decoder).
+proc mark_supply_pins {} {
+    set marked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND} && ![$iterm isSpecial]} {
+                $iterm setSpecial
+                incr marked
+            }
+        }
+    }
+    utl::info FLW 968 "$marked supply pins marked special"
+}
+
 proc check_supplies {args} {
     set block [ord::get_db_block]
     set faults {}

@@ -263,6 +263,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file [file join $::env(ECO_OUT) eco_antennas.log]
 filler_placement $::env(FILL_CELLS)
 global_connect
+mark_supply_pins
 check_supplies -grid
 
 estimate_parasitics -global_routing

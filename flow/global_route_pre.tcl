@@ -43,6 +43,7 @@ foreach {layer adjustment} $adjustments {
 
 
 global_connect
+mark_supply_pins
 clear_blocked_square
 detailed_placement
 
