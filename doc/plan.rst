@@ -261,11 +261,14 @@ tied high. ``A_DLY`` is tied high as the datasheet asks. Reads use
 ``A_DOUT`` keeps the last read word.
 
 The macro inputs are driven by the scheduler's issue registers through one
-voter per bit in the bank and repeaters only. ``A_CLK`` and ``A_BIST_CLK``
-of both macros of a bank are one net, the output of the bank's clock gate,
-which opens for a functional or BIST access. The Liberty times ``A_DOUT`` only
-from ``A_CLK`` while the macro reads on ``A_BIST_CLK`` in BIST, so one net
-keeps sign-off's view true in both modes.
+voter per bit in the bank and repeaters only. The BIST pins are driven by
+registers in the bank, loaded from ``bist_ctrl`` a cycle earlier, since one
+cycle is too short for the wire from the controller to all four banks.
+``A_CLK`` and ``A_BIST_CLK`` of both macros of a bank are one net, the
+output of the bank's clock gate, which opens for a functional or BIST
+access. The Liberty times ``A_DOUT`` only from ``A_CLK`` while the macro
+reads on ``A_BIST_CLK`` in BIST, so one net keeps sign-off's view true in
+both modes.
 
 Macro timing at slow_1p08V_125C
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -279,7 +279,8 @@ group inside ``core_copy``. Parameter ``COPY``.
      -
 
 A BIST read whose pins are valid in cycle t is captured at the end of t+1,
-and ``mismatch`` shows it in cycle t+2.
+and ``mismatch`` shows it in cycle t+2. Since the banks register the BIST
+port, that is three cycles after ``bist_ctrl`` drives the read.
 
 A group without a read in stage 5 decodes neither bank, so its selected
 word, syndromes and result all load zero. The copies of a capture register
@@ -287,9 +288,9 @@ are compared only while ``select`` or ``bist_captured`` says that it holds a
 read. An idle capture holds a stale macro output that nothing uses, which is
 unknown in simulation until the bank is first read. Every other stage is
 compared in every cycle. ``bist_captured`` comes from a self-voting
-register pair in ``delgany_core`` (``u_bist_read``) that delays ``bist_ren``
-by two cycles, and its disagreement counts in ``DISAGREE_SINGLE`` with that
-of ``bist_ctrl``.
+three-stage register in ``delgany_core`` (``u_bist_read``) that delays
+``bist_ren`` by three cycles, and its disagreement counts in
+``DISAGREE_SINGLE`` with that of ``bist_ctrl``.
 
 ``sram_bank``
 -------------
@@ -307,6 +308,10 @@ Parameter ``BANK`` (0 to 3).
      - in
      - 1
      - CLK, early branch
+   * - ``rst_n``
+     - in
+     - 1
+     - single CLK reset, for the BIST port registers
    * - ``test_mode, scan_enable``
      - in
      - 1
@@ -318,12 +323,14 @@ Parameter ``BANK`` (0 to 3).
    * - ``bist_enable_a, _b, _c``
      - in
      - 1
-     - the three BIST enable registers; the bank votes them onto
-       ``A_BIST_EN``
+     - the three BIST enable registers of ``bist_ctrl``; the bank votes
+       them into its own self-voting register (``u_bist_enable``), whose
+       vote drives ``A_BIST_EN``
    * - ``bist_men, bist_wen, bist_ren, bist_row, bist_data``
      - in
      - 1, 1, 1, 9, 1
-     - BIST port; ``bist_data`` is replicated onto every data bit
+     - BIST port, registered in the bank before the pins; ``bist_data`` is
+       replicated onto every data bit
    * - ``dout``
      - out
      - 80
@@ -339,6 +346,15 @@ Parameter ``BANK`` (0 to 3).
 
 The clock gate opens when the voted ``men`` bit of the bank or the voted
 BIST enable is set.
+
+The BIST port reaches the macro pins one cycle after ``bist_ctrl`` drives
+it. The four banks spread over 1.9 mm of the die and ``bist_data`` alone
+fans out to 320 pins, so we give the broadcast a whole cycle and let a
+register next to the macros drive the short wire to the pins. The enable
+and the port are delayed alike, so the two quiet cycles on each side of a
+change of ``A_BIST_EN`` hold at the pins as they do at the controller.
+``bist_ctrl`` reports a disagreement of its three enable registers, and the
+bank reports one of its own three.
 
 ``read_pipeline``
 -----------------

@@ -3,9 +3,10 @@
 // A start raises bist_hold and waits until the three scheduler copies report
 // idle. The controller then switches the macros to their BIST ports and runs
 // March C- on all eight at once, one operation per cycle: w0 up, r0 w1 up,
-// r1 w0 up, r0 w1 down, r1 w0 down, r0 up. Both memory enables stay low for
-// two cycles on each side of every change of A_BIST_EN, which the macros
-// require. Each read is checked two cycles after its pins, when the decoders
+// r1 w0 up, r0 w1 down, r1 w0 down, r0 up. The banks register the port and
+// the enable, so the pins follow these outputs a cycle later, with both
+// memory enables low for two cycles on each side of every change of
+// A_BIST_EN. A read driven in cycle t is checked in t+3, when the decoders
 // show the captured word against bist_expect.
 module bist_ctrl (
     input  logic       clk,
@@ -194,7 +195,11 @@ module bist_ctrl (
 
     // BIST enable
     // The three enable registers reload every cycle from the next state, and
-    // each bank votes them onto its A_BIST_EN.
+    // each bank votes them into a self-voting register of its own that
+    // drives A_BIST_EN. The banks delay the enable and the port alike, so
+    // the two quiet cycles on each side of a change hold at the pins too. On
+    // the way out the second of them is the first cycle after LEAVE, when
+    // bist_hold has dropped but a new grant has not yet reached the pins.
     logic enable_d;
     logic enable_disagree;
 
@@ -213,8 +218,8 @@ module bist_ctrl (
         end
     end
 
-    // The three enable registers are compared in full here, since each
-    // bank's voter flags only its first input.
+    // The banks' input voters report nothing, so the three enable registers
+    // are compared in full here.
     assign enable_disagree = (bist_enable_q[0] ^ bist_enable_q[1])
                            | (bist_enable_q[1] ^ bist_enable_q[2]);
 
@@ -226,21 +231,19 @@ module bist_ctrl (
     assign bist_data = write_value;
 
     // Read compare pipeline
-    logic check_early_q;
-    logic check_q;
-    logic expect_early_q;
+    // Bank register in t+1, macro output in t+2, capture register in t+3
+    logic [2:0] check_q;
+    logic [1:0] expect_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            check_early_q <= 1'b0;
-            check_q <= 1'b0;
-            expect_early_q <= 1'b0;
+            check_q <= '0;
+            expect_q <= '0;
             bist_expect <= 1'b0;
         end else begin
-            check_early_q <= bist_ren;
-            check_q <= check_early_q;
-            expect_early_q <= read_value;
-            bist_expect <= expect_early_q;
+            check_q <= {check_q[1:0], bist_ren};
+            expect_q <= {expect_q[0], read_value};
+            bist_expect <= expect_q[1];
         end
     end
 
@@ -262,7 +265,7 @@ module bist_ctrl (
             fail <= '0;
         end else if (start_accepted) begin
             fail <= '0;
-        end else if (check_q) begin
+        end else if (check_q[2]) begin
             fail <= fail | mismatch;
         end
     end

@@ -465,6 +465,7 @@ module delgany_core
         .BANK(0)
     ) u_bank0 (
         .clk          (CLK),
+        .rst_n        (single_rst_n),
         .test_mode    (test_mode),
         .scan_enable  (scan_enable),
         .issue_a      (issue_north[0]),
@@ -487,6 +488,7 @@ module delgany_core
         .BANK(1)
     ) u_bank1 (
         .clk          (CLK),
+        .rst_n        (single_rst_n),
         .test_mode    (test_mode),
         .scan_enable  (scan_enable),
         .issue_a      (issue_north[0]),
@@ -509,6 +511,7 @@ module delgany_core
         .BANK(2)
     ) u_bank2 (
         .clk          (CLK),
+        .rst_n        (single_rst_n),
         .test_mode    (test_mode),
         .scan_enable  (scan_enable),
         .issue_a      (issue_south[0]),
@@ -531,6 +534,7 @@ module delgany_core
         .BANK(3)
     ) u_bank3 (
         .clk          (CLK),
+        .rst_n        (single_rst_n),
         .test_mode    (test_mode),
         .scan_enable  (scan_enable),
         .issue_a      (issue_south[0]),
@@ -687,20 +691,21 @@ module delgany_core
     );
 
     // BIST reads in the decoders
-    // A read whose BIST pins are valid in cycle t is held in the capture
-    // registers in t+2, and only then may the decoders compare their copies
-    // of it.
+    // A read that bist_ctrl drives in cycle t is on the macro pins in t+1,
+    // after the bank registers, and in the capture registers in t+3. Only
+    // then may the decoders compare their copies of it.
     logic bist_read_pins_q;
+    logic bist_read_dout_q;
     logic bist_read_disagree;
 
     tmr_reg #(
-        .WIDTH      (2),
-        .RESET_VALUE(2'b00)
+        .WIDTH      (3),
+        .RESET_VALUE(3'b000)
     ) u_bist_read (
         .clk     (CLK),
         .rst_n   (single_rst_n),
-        .d       ({bist_read_pins_q, bist_ren}),
-        .q       ({bist_captured, bist_read_pins_q}),
+        .d       ({bist_read_dout_q, bist_read_pins_q, bist_ren}),
+        .q       ({bist_captured, bist_read_dout_q, bist_read_pins_q}),
         .disagree(bist_read_disagree)
     );
 

@@ -1,10 +1,11 @@
-// One bank: data and check macros behind the pin voters and the clock gate
+// One bank: data and check macros behind the pin voters, BIST registers and clock gate
 module sram_bank
     import delgany_pkg::*;
 #(
     parameter int BANK = 0
 ) (
     input  logic                      clk,
+    input  logic                      rst_n,
     input  logic                      test_mode,
     input  logic                      scan_enable,
 
@@ -34,8 +35,6 @@ module sram_bank
     logic                 write_enable;
     logic [ROW_WIDTH-1:0] row;
     logic                 pin_disagree;
-    logic                 bist_enable;
-    logic                 bist_enable_disagree;
 
     tmr_vote #(
         .WIDTH(PIN_WIDTH)
@@ -47,15 +46,56 @@ module sram_bank
         .disagree(pin_disagree)
     );
 
+    // BIST port registers
+    // We register the BIST port beside the macros, because the broadcast
+    // from bist_ctrl to banks spread over 1.9 mm needs a whole cycle. The
+    // enable is voted on arrival and held in a self-voting register of the
+    // bank's own, whose vote drives A_BIST_EN.
+    logic                 bist_enable_voted;
+    logic                 bist_enable;
+    logic                 bist_enable_disagree;
+    logic                 bist_men_q;
+    logic                 bist_wen_q;
+    logic                 bist_ren_q;
+    logic [ROW_WIDTH-1:0] bist_row_q;
+    logic                 bist_data_q;
+
     tmr_vote #(
         .WIDTH(1)
     ) u_bist_enable_vote (
         .a       (bist_enable_a),
         .b       (bist_enable_b),
         .c       (bist_enable_c),
-        .y       (bist_enable),
+        .y       (bist_enable_voted),
+        .disagree()
+    );
+
+    tmr_reg #(
+        .WIDTH      (1),
+        .RESET_VALUE(1'b0)
+    ) u_bist_enable (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .d       (bist_enable_voted),
+        .q       (bist_enable),
         .disagree(bist_enable_disagree)
     );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_men_q <= 1'b0;
+            bist_wen_q <= 1'b0;
+            bist_ren_q <= 1'b0;
+            bist_row_q <= '0;
+            bist_data_q <= 1'b0;
+        end else begin
+            bist_men_q <= bist_men;
+            bist_wen_q <= bist_wen;
+            bist_ren_q <= bist_ren;
+            bist_row_q <= bist_row;
+            bist_data_q <= bist_data;
+        end
+    end
 
     assign disagree = pin_disagree | bist_enable_disagree;
 
@@ -85,11 +125,11 @@ module sram_bank
         .A_BM       ({DATA_WIDTH{1'b1}}),
         .A_BIST_CLK (macro_clk),
         .A_BIST_EN  (bist_enable),
-        .A_BIST_MEN (bist_men),
-        .A_BIST_WEN (bist_wen),
-        .A_BIST_REN (bist_ren),
-        .A_BIST_ADDR(bist_row),
-        .A_BIST_DIN ({DATA_WIDTH{bist_data}}),
+        .A_BIST_MEN (bist_men_q),
+        .A_BIST_WEN (bist_wen_q),
+        .A_BIST_REN (bist_ren_q),
+        .A_BIST_ADDR(bist_row_q),
+        .A_BIST_DIN ({DATA_WIDTH{bist_data_q}}),
         .A_BIST_BM  ({DATA_WIDTH{1'b1}})
     );
 
@@ -105,11 +145,11 @@ module sram_bank
         .A_BM       ({CHECK_WIDTH{1'b1}}),
         .A_BIST_CLK (macro_clk),
         .A_BIST_EN  (bist_enable),
-        .A_BIST_MEN (bist_men),
-        .A_BIST_WEN (bist_wen),
-        .A_BIST_REN (bist_ren),
-        .A_BIST_ADDR(bist_row),
-        .A_BIST_DIN ({CHECK_WIDTH{bist_data}}),
+        .A_BIST_MEN (bist_men_q),
+        .A_BIST_WEN (bist_wen_q),
+        .A_BIST_REN (bist_ren_q),
+        .A_BIST_ADDR(bist_row_q),
+        .A_BIST_DIN ({CHECK_WIDTH{bist_data_q}}),
         .A_BIST_BM  ({CHECK_WIDTH{1'b1}})
     );
 
