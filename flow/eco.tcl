@@ -245,6 +245,8 @@ source [file join $flow_dir routing_layers.tcl]
 foreach {layer adjustment} {Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Pin access first, as in the flow's global route
+pin_access
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
 
 # Antennas on the global route first, as the flow repairs them: run 16's
