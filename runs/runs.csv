@@ -22,3 +22,7 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 21,010,placement,-0.32,,,,,,run 18 placement (RTL of commit f5b3275; scaled wire estimate; SCAN_EN still a four-period multicycle): one endpoint under zero in the flow's view with ideal clocks
 22,010,global route failed,-2.45,-45.1,-0.83,88,,,run 18's first tree (variant r18a): test mux inputs on register leaves; 2325 hold buffers; sign-off-style slow func session on the tree's placement estimate; GRT-0116 with 88 overflows on 95753 nets
 23,010,global route,-1.99,-24.7,-1.74,0,,,run 18 (tree and routing with the flow of commit 81944d7): 102 hold buffers; 10687060 um of global route; slack from a sign-off-style slow func session on the placement estimate of 5_1_grt.odb (65 setup and 21 hold endpoints under zero); not sign-off
+24,011,detailed route,-5.73,-558.3,-3.98,0,0,1357800,run 18 (RTL of commit f5b3275): sign-off's timing group on the flow's final database without an ECO (setup and hold at slow); 233 nets detoured over twice their box; antenna fails on two nets; drc and lvs lost with the machine
+25,012,placement,-0.005,,,,,,run 19 (RTL of commit f5b3275; global placement on the kit's wire values; 4 threads): legalized HPWL 6.66 m; the scaled variant r19a gave 6.79 m
+26,012,global route,-1.62,-27.2,-0.12,0,,,run 19: no overflow after 13 iterations; 9.75 m on 91091 nets; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -0.26 ns at fast); not sign-off
+27,012,detailed route,-4.12,-146.8,-0.58,0,0,1318700,run 19: sign-off's timing group on the flow's final database without an ECO (setup and hold at slow); 23 nets detoured over twice their box; antenna passes
