@@ -282,12 +282,37 @@ overflow points to the ECO's buffering in rx_fifo's crowded area rather
 than to the router's settings; that was not tested further. Both tries also reported the single-logic copies 16.3 um apart,
 the same pair as in the flow's database.
 
+Run 20 to global route
+----------------------
+
+Run 20 is the RTL of commit 5b7cc52 (the BIST pin stage at each bank)
+with the flow of commit 1e6dd05 (copies locked and supply pins marked
+special before global route), taken to global route only (variant r20,
+4 threads to the tree, 6 for global route). Starting utilization 46.9%,
+legalized HPWL 6.70 m, 16 scan chains of 422 or 423 flip-flops with 119
+lockup latches, the banks' clocks 0.67 to 0.78 ns ahead of the leaves,
+closest copies 20.2 um, and 438 copies locked before global route.
+Global route ended with no overflow after 15 iterations (9.57 m on 91,241
+nets; 52 guides over twice their box and 300 um longer).
+
+The same single-corner session on the global route's parasitics (an
+estimate, not sign-off) read -1.09 ns of setup at slow (TNS -9.1 ns, run
+19: -1.62 ns and -27.2 ns) and hold of -0.70 ns at slow and -0.84 ns at
+fast, inside rx_fifo. The broadcast from bist_ctrl no longer misses; the
+worst paths are now from each bank's own bist_data register to its 80
+A_BIST_DIN pins (-1.09 ns in bank 2 on 7 endpoints, -0.47 ns in bank 1),
+one flop driving pins along the 785 um width of the data macro against a
+macro clock that leads by about 0.7 ns. That register wants a copy for
+each group of pins (kept from merging in synthesis), which is an RTL
+change for the next session.
+
 What is next
 ------------
 
-- The BIST pin stage at each bank (commit 5b7cc52)
-  removes the broadcast's path, its slew misses and the BIST write-data
-  miss of the SRAM path check; it needs a new run.
+- The BIST pin stage at each bank (commit 5b7cc52) removed the
+  broadcast's path at global route of run 20; each bank's bist_data
+  register needs copies for groups of its 80 pins before the BIST data
+  meets timing.
 - The core reset synchronizers reach each copy through strings of
   placement buffers (7.3 ns from the synchronizer to the last queue
   register at global route). A buffer tree in their place would take

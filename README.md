@@ -103,9 +103,13 @@ of the bank's own, so that the enable and the port stay aligned. Each read
 is now checked three cycles after bist_ctrl drives it, still two after
 the pins, and BIST still takes 5,131 cycles in the bench. Bench (17 of
 17), coverage (98.6% of lines and branches), mutants (27 of 30, 15 of 20)
-and the five upset runs pass on it, and CI passed on it; no layout run
-has used it yet, so its effect on the path is not measured. Its known
-weaknesses are listed under Open.
+and the five upset runs pass on it, and CI passed on it. Run 20 took it
+to global route only (runs/012): there the broadcast no longer misses in
+an estimate on global-route parasitics, but each bank's own bist_data
+register, one flop for 80 A_BIST_DIN pins along the 785 um data macro,
+misses by up to 1.09 ns against the early macro clock. It needs a copy
+for each group of pins, one more RTL change, so RTL freeze waits for it.
+The stage's known weaknesses are listed under Open.
 
 ## Open
 
