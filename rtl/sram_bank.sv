@@ -28,6 +28,8 @@ module sram_bank
 );
 
     localparam int MEN_BIT = ISSUE_WIDTH - 2 + BANK % 2;
+    localparam int DIN_GROUP = 16;
+    localparam int DATA_GROUPS = DATA_WIDTH / DIN_GROUP;
     localparam int PIN_WIDTH = 1 + 1 + ROW_WIDTH + CODEWORD_WIDTH;
 
     // Pin voters
@@ -58,7 +60,8 @@ module sram_bank
     logic                 bist_wen_q;
     logic                 bist_ren_q;
     logic [ROW_WIDTH-1:0] bist_row_q;
-    logic                 bist_data_q;
+    logic [DATA_GROUPS:0] bist_data_q;
+    logic [DATA_WIDTH-1:0] bist_din_data;
 
     tmr_vote #(
         .WIDTH(1)
@@ -87,13 +90,32 @@ module sram_bank
             bist_wen_q <= 1'b0;
             bist_ren_q <= 1'b0;
             bist_row_q <= '0;
-            bist_data_q <= 1'b0;
         end else begin
             bist_men_q <= bist_men;
             bist_wen_q <= bist_wen;
             bist_ren_q <= bist_ren;
             bist_row_q <= bist_row;
-            bist_data_q <= bist_data;
+        end
+    end
+
+    // BIST data copies
+    // One register for each 16 pins of A_BIST_DIN, kept apart in synthesis,
+    // because a single one cannot reach 80 pins along the data macro in the
+    // cycle that the early macro clock leaves it.
+    for (genvar group = 0; group <= DATA_GROUPS; group++) begin : g_data
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bist_data_q[group] <= 1'b0;
+            end else begin
+                bist_data_q[group] <= bist_data;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < DATA_WIDTH; bit_index++) begin
+            bist_din_data[bit_index] = bist_data_q[bit_index / DIN_GROUP];
         end
     end
 
@@ -129,7 +151,7 @@ module sram_bank
         .A_BIST_WEN (bist_wen_q),
         .A_BIST_REN (bist_ren_q),
         .A_BIST_ADDR(bist_row_q),
-        .A_BIST_DIN ({DATA_WIDTH{bist_data_q}}),
+        .A_BIST_DIN (bist_din_data),
         .A_BIST_BM  ({DATA_WIDTH{1'b1}})
     );
 
@@ -149,7 +171,7 @@ module sram_bank
         .A_BIST_WEN (bist_wen_q),
         .A_BIST_REN (bist_ren_q),
         .A_BIST_ADDR(bist_row_q),
-        .A_BIST_DIN ({CHECK_WIDTH{bist_data_q}}),
+        .A_BIST_DIN ({CHECK_WIDTH{bist_data_q[DATA_GROUPS]}}),
         .A_BIST_BM  ({CHECK_WIDTH{1'b1}})
     );
 
