@@ -306,13 +306,46 @@ macro clock that leads by about 0.7 ns. That register wants a copy for
 each group of pins (kept from merging in synthesis), which is an RTL
 change for the next session.
 
+Run 21 to global route
+----------------------
+
+Commit 373223d gives each bank five bist_data registers, one for each 16
+pins of A_BIST_DIN, in (* keep *) blocks; synthesis keeps all 20. Run 21
+(that RTL, the same flow as run 20) to global route: legalized HPWL
+6.67 m, 127 lockup latches, the banks' clocks 0.69 to 0.72 ns ahead,
+closest copies 20.6 um, and no overflow after 15 iterations (9.62 m).
+The single-corner estimate on global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - estimate at global route
+     - run 19
+     - run 20
+     - run 21
+   * - setup, slow, func
+     - -1.62 ns, TNS -27.2 ns
+     - -1.09 ns, TNS -9.1 ns
+     - -0.11 ns, TNS -0.1 ns (3 endpoints in rx_fifo)
+   * - hold, slow
+     - -0.12 ns
+     - -0.70 ns
+     - -0.58 ns (RX_DATA into link_rx)
+   * - hold, fast
+     - -0.26 ns
+     - -0.84 ns
+     - -0.60 ns (rx_fifo and the queue copies)
+
+No path through the BIST port is under zero in that estimate. Run 19 showed
+that the routed chip can read several nanoseconds worse than this estimate
+(rx_fifo's head select), so run 21 has to be routed and signed off before
+the RTL is frozen.
+
 What is next
 ------------
 
-- The BIST pin stage at each bank (commit 5b7cc52) removed the
-  broadcast's path at global route of run 20; each bank's bist_data
-  register needs copies for groups of its 80 pins before the BIST data
-  meets timing.
+- Run 21 (RTL of commit 373223d) is to be routed and signed off; its
+  global route shows no BIST path under zero.
 - The core reset synchronizers reach each copy through strings of
   placement buffers (7.3 ns from the synchronizer to the last queue
   register at global route). A buffer tree in their place would take

@@ -27,3 +27,4 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 26,012,global route,-1.62,-27.2,-0.12,0,,,run 19: no overflow after 13 iterations; 9.75 m on 91091 nets; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -0.26 ns at fast); not sign-off
 27,012,detailed route,-4.12,-146.8,-0.58,0,0,1318700,run 19: sign-off's timing group on the flow's final database without an ECO (setup and hold at slow); 23 nets detoured over twice their box; antenna passes
 28,012,global route,-1.09,-9.1,-0.70,0,,,run 20 (RTL of commit 5b7cc52 with the BIST pin stage; flow of commit 1e6dd05): no overflow after 15 iterations; 9.57 m on 91241 nets; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -0.84 ns at fast); not sign-off
+29,012,global route,-0.11,-0.1,-0.58,0,,,run 21 (RTL of commit 373223d with five bist_data registers a bank; flow of commit 1e6dd05): no overflow after 15 iterations; 9.62 m; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -0.60 ns at fast); not sign-off

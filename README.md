@@ -107,9 +107,13 @@ and the five upset runs pass on it, and CI passed on it. Run 20 took it
 to global route only (runs/012): there the broadcast no longer misses in
 an estimate on global-route parasitics, but each bank's own bist_data
 register, one flop for 80 A_BIST_DIN pins along the 785 um data macro,
-misses by up to 1.09 ns against the early macro clock. It needs a copy
-for each group of pins, one more RTL change, so RTL freeze waits for it.
-The stage's known weaknesses are listed under Open.
+missed by up to 1.09 ns against the early macro clock. Commit 373223d
+gives each bank five of them, one for each 16 pins, and run 21 with it
+reads -0.11 ns of setup on 3 endpoints at global route (same estimate),
+none of them on a BIST path. Bench, coverage, mutants, the upset runs and
+CI pass on 373223d. Because run 19 routed several nanoseconds worse than
+its estimate, RTL freeze waits for run 21's routed sign-off. The stage's
+known weaknesses are listed under Open.
 
 ## Open
 
@@ -126,9 +130,10 @@ The stage's known weaknesses are listed under Open.
   it added in rx_fifo, and detailed routing refused the congested guides
   (DRT-0352). So `make eco`, `make gds` and `make signoff` do not run
   through, and no figure above comes from an ECO.
-- The BIST pin stage at each bank (RTL freeze, above) needs a new run from
-  synthesis; so do the copies' lock (commit 7528e7e) and the supply pins
-  marked special (commit 6256f15).
+- Run 21 (RTL of commit 373223d, with the BIST pin stage, the copies'
+  lock of commit 7528e7e and the supply pins marked special by commit
+  6256f15) has reached global route only; it needs routing, sign-off and
+  the own checks.
 - DRC: sign-off's drc on run 17's GDS found the fill bars too narrow
   (M2Fil.a1, M4Fil.a1), fill shapes too close (M2Fil.b, M4Fil.b) and the
   old pad straps (TV2.a, TV2.b, TM2.b). The fill script and the straps are
