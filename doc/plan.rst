@@ -470,9 +470,11 @@ Power grid
 
 A core ring of 10 um TopMetal1 and TopMetal2 lines, 5 um apart, is fed by
 the five core supply pairs. Each of the ten supply pads joins its ring line
-by a 30 um strap of its own (TopMetal2 for VDD, TopMetal1 with TopVia2
-arrays for VSS). A pad carries about 35 mA, and a 30 um strap is rated for
-450 mA on TopMetal1 at the kit's DC limit. Straps run 4 um wide on TopMetal1
+by a 26 um strap of its own (TopMetal2 for VDD, TopMetal1 with TopVia2
+arrays for VSS). A pad carries about 35 mA, and a 26 um strap is rated for
+390 mA on TopMetal1 at the kit's DC limit. Top metal wider than 30 um needs
+slits (the kit's Slt.c rules), so a strap stays under 28 um even where it
+is joined to a grid stripe beside it. Straps run 4 um wide on TopMetal1
 (vertical) and 5 um on TopMetal2 (horizontal) at a 75.6 um pitch over the
 Metal1 rails. Over each macro, 2 um Metal5 stripes every 12 um cross its
 Metal4 supply pins and join the TopMetal1 straps.

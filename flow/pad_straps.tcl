@@ -14,12 +14,17 @@
 # pad's inner TopMetal1 rail and crosses the VDD ring on the top metal that
 # the ring does not use on that side.
 #
-# A pad carries about 35 mA (0.2 W at 1.2 V over five pairs). A 30 um
-# strap takes 450 mA on TopMetal1 and 480 mA on TopMetal2 at the kit's DC
+# A pad carries about 35 mA (0.2 W at 1.2 V over five pairs). A 26 um
+# strap takes 390 mA on TopMetal1 and 416 mA on TopMetal2 at the kit's DC
 # limits, so one pad could carry the whole core. Each strap keeps 5 um from
 # the other net's grid, the TopMetal2 wide-line space, and shifts along the
 # pad to find that room.
-set ::pad_strap_width 30.0
+#
+# Metal wider than 30 um needs slits (the kit's Slt.c rules, in its extra
+# rules). A strap joined to a grid stripe below grows by up to 2 um (see
+# below): run 19's 30 um strap from a west VDD pad became 30.02 um wide and
+# broke Slt.c.TM2. At 26 um a joined strap stays under 28 um.
+set ::pad_strap_width 26.0
 set ::pad_strap_space 5.0
 
 proc side_of_core {x0 y0 x1 y1} {
