@@ -86,11 +86,20 @@ eco: final
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The final GDS with the seal ring and density fill added, in a folder named
-# after the stage, as sign-off reads it (signoff/delgany.toml)
+# after the stage, as sign-off reads it (signoff/delgany.toml). STAGE=base
+# signs off the flow's own final database, without the ECO (runs 19 and 21,
+# whose ECO could not route its repairs).
+STAGE ?= eco
+ifeq ($(STAGE),base)
+FINAL := $(RESULTS)
+FINAL_STEP := final
+else
 FINAL := $(ECO_RESULTS)
-GDS := $(BUILD)/gds/eco/delgany.gds
+FINAL_STEP := eco
+endif
+GDS := $(BUILD)/gds/$(STAGE)/delgany.gds
 
-gds: eco
+gds: $(FINAL_STEP)
 	mkdir -p $(dir $(GDS))
 	$(PYTHON_EXE) scripts/finish_gds.py $(FINAL)/6_final.gds $(GDS)
 
@@ -116,7 +125,7 @@ SIGNOFF_OUT := $(BUILD)/signoff/delgany
 
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -D stage=$(STAGE) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-final || status=1; \
 	exit $$status
 
