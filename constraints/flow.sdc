@@ -40,6 +40,21 @@ set_max_delay [expr {4 * $core_period}] -from [get_ports SCAN_EN]
 # maximum delay is added, so no setup path is added.
 set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {RX_VALID RX_DATA* TX_CREDIT SPI_CS_N}]
 
+# Receive inputs into the link's port registers against CLK
+# With TEST_MODE free the port registers are also clocked by CLK through
+# the test mux, so a receive input into one of them is a crossing from
+# RX_CLK, bounded at one core period from the pin (functional.tcl). No mode
+# times that path: in func and bist the port registers run on RX_CLK (a
+# 10 ns period, the data at the pins 4 ns after the edge at the latest), and
+# in shift the inputs are timed against CLK at 40 ns (shift.sdc). After
+# variant r23's tree the bound left 0.65 ns of setup on RX_DATA[6], less
+# than the hold repair needed against the RX_CLK tree (3 ns deep at the
+# slow corner), which stopped at -0.80 ns. So it is false here. The chain
+# heads that the same inputs feed keep the bound, as sign-off times them in
+# func and bist.
+set port_registers_d [get_pins {u_core/u_link_rx/beat_*_q*/D u_core/u_link_rx/u_valid_reg/copy*/D u_core/u_link_tx/u_grant_reg/copy*/D}]
+set_false_path -setup -from [get_ports {RX_VALID RX_DATA* TX_CREDIT}] -through $port_registers_d -to [get_clocks CLK]
+
 # Test clock paths
 # With TEST_MODE free the link and SPI registers are also clocked by CLK
 # through the test muxes. Their ports are timed against CLK by the tester in

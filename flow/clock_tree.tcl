@@ -306,6 +306,29 @@ set_false_path -to $transmit_outputs
 estimate_parasitics -placement
 repair_design_helper
 estimate_parasitics -placement
+
+# Receive inputs: the port registers' hold first, on a branch of their own
+#
+# Each receive input pad drives its port register and, as a scan input, the
+# first flip-flop of a chain. After the tree both miss hold: the port
+# register against RX_CLK, whose tree is about 3.5 ns deep at the slow
+# corner, and the chain head against CLK (the tester's earliest change in
+# shift). The hold repair then put one delay chain in front of both loads,
+# and the chain head's crossing bound in func (4.5 ns from the pin) stopped
+# it early: run 19 signed off -0.58 ns of hold at the slow corner on
+# RX_DATA[2] and TX_CREDIT. So the port registers are repaired first, with
+# the chain heads' hold set aside, and their delay goes on a branch that
+# feeds them alone. Their setup has over 5 ns to spare, so this pass asks
+# 0.3 ns more of their hold (a minimum input delay of 0.7 ns instead of 1.0)
+# for the routed tree, which on run 19 came out later than its estimate.
+set receive_inputs [get_ports {RX_VALID RX_DATA* TX_CREDIT}]
+set_false_path -hold -from $receive_inputs -to [get_clocks CLK]
+set_input_delay -clock RX_CLK -min 0.7 -add_delay $receive_inputs
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_input_delay -clock RX_CLK -min 1.0 -add_delay $receive_inputs
+unset_path_exceptions -hold -from $receive_inputs -to [get_clocks CLK]
+report_checks -path_delay min -from $receive_inputs -to [get_clocks RX_CLK] -format end -group_path_count 5
+estimate_parasitics -placement
 repair_timing_helper
 unset_path_exceptions -to $transmit_outputs
 clear_blocked_square

@@ -101,6 +101,13 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.2
+# The design repairs after placement and after the tree keep 20% below the
+# slew and capacitance limits. With no margin, run 19 passed them on the
+# placement estimate and signed off 120 pins over the slew limit (macro
+# inputs such as bank 1's A_BIST_ADDR[4], 1.70 ns against 0.60) and 25 over
+# capacitance (bank 2's A_DOUT[28], 159 fF against 64) on routed wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl

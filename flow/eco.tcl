@@ -207,10 +207,27 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-utl::info FLW 996 "[llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others free to move"
+# The single logic's copies come locked from global route
+# (flow/global_route_pre.tcl). One that the repair resized must move to be
+# legal: on run 21's first ECO a copy of bank 1's BIST enable grew to
+# sdfrbpq_2 in place and overlapped its voter (DPL-0033). It is free for
+# this legalization alone, and the copies' gap is measured after it.
+set resized_copies {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $cells_before $name]
+            && [dict get $cells_before $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend resized_copies $inst
+    }
+}
+utl::info FLW 996 "[llength $locked] unchanged cells locked, [expr {[llength [$block getInsts]] - [llength $locked]}] others free to move, [llength $resized_copies] of them resized locked cells"
 detailed_placement -max_displacement {1000 600}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
+}
+foreach inst $resized_copies {
+    $inst setPlacementStatus LOCKED
 }
 check_placement -verbose
 utl::info FLW 992 [format "closest copies of a single-logic register: %.1f um" [single_copy_gap $block]]
