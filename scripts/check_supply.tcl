@@ -351,6 +351,7 @@ foreach net_name [dict keys $sources] {
     }
     set rows 0
     set pin_rows 0
+    set load_ma 0.0
     set over {}
     set unknown {}
     set worst_ratio 0.0
@@ -390,6 +391,7 @@ foreach net_name [dict keys $sources] {
         if {$layer_a eq $layer_b && abs($xa - $xb) > 0.0005 && abs($ya - $yb) > 0.0005} {
             # A slanted segment joins a cell's pin to its rail
             incr pin_rows
+            set load_ma [expr {$load_ma + $milliamps}]
             continue
         } elseif {$layer_a eq $layer_b} {
             # Metal: skip what could not pass the limit even at minimum width
@@ -548,7 +550,12 @@ foreach net_name [dict keys $sources] {
         }
 
         # Current of the feed: the node nearest the point, whose segments
-        # all carry current away from it
+        # all carry current away from it. The solver's nodes on a strap or
+        # ring lie at its via arrays, 5.88 um apart, so the nearest can be
+        # up to 2.94 um away; on run 21 they were 1.38 to 2.02 um from five
+        # of the ten points, which a 1 um search missed. Sign-off feeds each
+        # point over a 30 um box, which can hold more than one node, so the
+        # nearest node's current may be only a part of the pad's.
         set nearest ""
         set milliamps ""
         if {[dict exists $near_sources $source_index]} {
@@ -562,8 +569,8 @@ foreach net_name [dict keys $sources] {
             }
         }
         incr source_index
-        if {$milliamps eq "" || $nearest > 1.0} {
-            fault "$label: no node of $source_layer within 1 um in $current_file"
+        if {$milliamps eq "" || $nearest > 3.0} {
+            fault "$label: no node of $source_layer within 3 um in $current_file"
             continue
         }
         set fed [expr {$fed + $milliamps}]
@@ -638,16 +645,29 @@ foreach net_name [dict keys $sources] {
                 }
             }
         }
+        # Each pad's straps are held to the rail's whole load current, the
+        # case of one pad feeding the core alone. That current is the sum
+        # over the segments that join cell pins to the rails: 173.1 mA on
+        # VDD of run 21, where sign-off's 109.9 mW make 92 mA at 1.2 V, so
+        # the sum counts some current twice and serves as a bound. The
+        # node's own reading is printed too: sign-off feeds each point over
+        # a 30 um box, and where that box holds several nodes the nearest
+        # one carries only a part of the pad's current (run 21: 29.2 mA over
+        # VDD's five points).
         set capacity [expr {min($strap_capacity, $pad_end, $ring_end)}]
-        set note [format "%s (%s, %.1f mA) through the straps at %s: %.0f mA on the straps, %.0f and %.0f mA on the vias" \
-            $label $pad_name $milliamps $site_name $strap_capacity $pad_end $ring_end]
-        if {$milliamps > $capacity} {
+        set note [format "%s (%s, %.1f mA at its node, %.1f mA drawn by the rail) through the straps at %s: %.0f mA on the straps, %.0f and %.0f mA on the vias" \
+            $label $pad_name $milliamps $load_ma $site_name $strap_capacity $pad_end $ring_end]
+        if {max($load_ma, $milliamps) > $capacity} {
             fault $note
         } else {
             puts "     $note"
         }
     }
-    puts [format "     %s: the feed points carry %.1f mA in all" $net_name $fed]
+    puts [format "     %s: the feed points' nodes carry %.1f mA in all, the rail's cells draw %.1f mA" $net_name $fed $load_ma]
+    puts [format "FIGURE rail_current_%s_ma %.1f" $net_name $load_ma]
+    if {$load_ma <= 0.0} {
+        fault "$net_name: no cell current in $current_file"
+    }
 }
 
 if {$faults > 0} {

@@ -71,6 +71,11 @@ dict for {net points} $sources {
         }
     }
 
+    # The cells' current, on a slanted segment from a cell pin to its rail:
+    # 80 mA in all, 900 mA in the feed case (over any one pad's straps)
+    row $handle Metal1 [lindex $points 0 0] [lindex $points 0 1] Metal1 \
+        [expr {[lindex $points 0 0] + 0.5}] [expr {[lindex $points 0 1] + 0.5}] [expr {$variant eq "feed" ? 900.0 : 80.0}]
+
     # A cell rail of 0.44 um and a Via1 array, under or over their limits
     set rail ""
     set via ""
