@@ -254,17 +254,21 @@ utl::info FLW 993 "$changed nets routed again"
 # database read from disk (RSZ-0074), so the repair estimates new nets from
 # their placement, and global route then runs whole. Detailed routing keeps
 # the wires that are left and routes only the nets without them, so the
-# guides matter only for those; global route may therefore end with some
-# overflow (-allow_congestion), which run 17's second ECO stopped on, and
-# detailed routing is judged by its own violation count. The adjustments
-# are the flow's (flow/global_route_pre.tcl).
+# guides matter only for those. The router still refuses any guide that
+# global route left congested (DRT-0352): run 19's two ECOs stopped there
+# with about 380 overflowed gcells, and run 21's second with 45. So global
+# route here keeps less capacity back than the flow's (Metal2 0.35, Metal3
+# 0.2, Metal4 and Metal5 0.1 in flow/global_route_pre.tcl): the reserve is
+# for the detailed router's room around the guides, and all but the
+# rerouted nets keep their wires. It may still end with overflow
+# (-allow_congestion), and then the router stops with DRT-0352.
 source [file join $flow_dir routing_layers.tcl]
-foreach {layer adjustment} {Metal2 0.35 Metal3 0.2 Metal4 0.1 Metal5 0.1} {
+foreach {layer adjustment} {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # Pin access first, as in the flow's global route
 pin_access
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
 
 # Antennas on the global route first, as the flow repairs them: run 16's
 # ECO left 166 for the rounds after detailed routing, each of which took a
