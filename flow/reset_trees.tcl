@@ -15,9 +15,9 @@
 # pin gets a buffer at its centre, down to groups of eight pins. A core
 # reset of 1,465 pins takes four levels. The repairs that follow size the
 # buffers and fix slew on the upper levels' long wires. In the tree of
-# variant r22 the same recovery path had +5.15 ns (estimate).
+# variant r22a the same recovery path had +5.15 ns (estimate).
 #
-# Variant r22 also rebuilt every other net of more than 64 pins (the FIFO
+# Variant r22a also rebuilt every other net of more than 64 pins (the FIFO
 # head selects, scan enables, TEST_MODE), and at global route it read
 # -4.54 ns of setup on rx_fifo's head select against run 21's -0.11 ns
 # (same estimate), with 9% more wire (10.51 m), since the repairs place a
