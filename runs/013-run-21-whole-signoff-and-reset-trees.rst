@@ -87,18 +87,24 @@ other runs' processes made the first choice of the killer. Its groups:
        A_DOUT[5], 89 fF against 64), the SPI clock root's fanout 16
        against 8
    * - drc
-     - every deck but extra0 of the extra rules had finished when this
-       was written: one marker counted, Slt.c.TM2 (the west VDD pad's
-       strap, 30.02 um wide without slits; fixed by commit 90fe791 from
-       run 22 on); Pad.fR on the kit's bond pads noted and not counted
+     - open, 11,111 s: one marker, Slt.c.TM2 at (312.19, 1042.99), the
+       west VDD pad's strap, 30.02 um wide without slits (fixed by commit
+       90fe791 from run 22 on); density, front end, wells and every other
+       rule pass; Pad.fR on the kit's bond pads noted and not counted
+   * - record
+     - fail: the pending row for the missing runs/signoff.csv stayed while
+       the run wrote that file (17 figures); the row is removed, the file
+       (written by ``signoff run --record``) is committed, and a run of
+       size, placement and record on the same database passes record
+       (build/signoff/r21_record)
    * - verdict
-     - not reached when this was written (drc's extra0 deck, about three
-       hours on this die, still running)
+     - SIGNOFF FAIL at 11:10 after 3 h 5 min, failed: record; open:
+       routing, drc, slack, clocks, electrical
 
-The figures of power (110.1 mW), size (75,213 synthesized cells) and
-cell area (1,320,324 um2) come from sign-off's power, size and placement
-groups run alone on the same database (build/signoff/r21_fig), since the
-whole run writes its figures only at its end.
+Its 17 recorded figures are in runs/signoff.csv: among them power
+110.1 mW, 75,213 synthesized cells and 1,320,324 um2 of cells (the same
+as sign-off's power, size and placement groups run alone on the same
+database, build/signoff/r21_fig, before the whole run ended).
 
 The setup endpoints under zero at slow in func (sign-off's sta.tsv):
 51 on rx_fifo's head select (read pointer to the head register, -1.04 ns),

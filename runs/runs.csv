@@ -28,7 +28,7 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 27,012,detailed route,-4.12,-146.8,-0.58,0,0,1318700,run 19: sign-off's timing group on the flow's final database without an ECO (setup and hold at slow); 23 nets detoured over twice their box; antenna passes
 28,012,global route,-1.09,-9.1,-0.70,0,,,run 20 (RTL of commit 5b7cc52 with the BIST pin stage; flow of commit 1e6dd05): no overflow after 15 iterations; 9.57 m on 91241 nets; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -0.84 ns at fast); not sign-off
 29,012,global route,-0.11,-0.1,-0.58,0,,,run 21 (RTL of commit 373223d with five bist_data registers a bank; flow of commit 1e6dd05): no overflow after 15 iterations; 9.62 m; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -0.60 ns at fast); not sign-off
-30,013,detailed route,-1.04,-17.7,-1.01,0,0,1320324,run 21 (RTL of commit 373223d; flow of commit 1e6dd05): the whole sign-off run on the flow's final database without an ECO (setup and hold at slow); 49 nets detoured over twice their box; antenna passes; lvs passes
+30,013,detailed route,-1.04,-17.7,-1.01,0,0,1320324,run 21 (RTL of commit 373223d; flow of commit 1e6dd05): the whole sign-off run on the flow's final database without an ECO (setup and hold at slow); 49 nets detoured over twice their box; antenna passes; lvs passes; drc one marker (Slt.c.TM2)
 31,013,global route,-4.54,-91.4,-2.49,0,,,variant r22a (run 21's tree with balanced trees on every net of over 64 pins): no overflow after 25 iterations; 10.51 m; slack from a sign-off-style slow func session on the global route's parasitics (estimate; hold -2.44 ns at fast); not sign-off
 32,013,global route,-0.12,-0.1,-0.55,0,,,variant r23 (balanced reset trees; the port registers' hold first; 20% slew and capacitance margin): no overflow after 17 iterations; 9.95 m; same estimate (hold -0.80 ns at fast); not sign-off
 33,013,global route,-0.35,-0.7,-0.63,0,,,run 22 (RTL of commit 373223d; flow of commit cd5929f with 26 um pad straps): no overflow after 18 iterations; 9.87 m; same estimate (hold -0.92 ns at fast); not sign-off

@@ -20,9 +20,14 @@ single logic in brown, and the blocked north-east square kept free for
 the next revision; on the right the congestion map of the flow's final
 report.
 
-**Status: not signed off.** Run 21 is routed, and the whole sign-off run (`signoff run -D stage=base`,
-build/signoff/r21) has finished every group but drc, whose longest deck
-of the extra rules was still running when this was written.
+**Status: not signed off.** Run 21 is routed, and the whole sign-off run (`signoff run -D stage=base --record`,
+build/signoff/r21, 3 h 5 min) reached its verdict on it: SIGNOFF FAIL,
+whose only failure not on the pending list was the record item, because
+the pending row for the then missing runs/signoff.csv stayed while the
+run wrote that file (the row is gone, runs/signoff.csv is committed, and
+a run of size, placement and record on the same database passes record).
+DRC finds one marker, a pad strap 0.02 um over the slit limit, fixed in
+the flow since.
 Placement, macros, grid, antenna, power (110.1 mW), IR, parasitics,
 corners, the SDC checks, LVS, the logic group, gatesim and the function
 group pass; timing, clocks and electrical stay open, and the top-layer
@@ -60,10 +65,10 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 21's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 21 |
 | upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` |
 | testbench | every run passes | 17 of 17 items | sign-off `bench`, run 21 (RTL of commit 373223d) |
-| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d | sign-off `coverage`, run 21; CI runs it |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 75% (15 of 20) (RTL of commit 5b7cc52); passes on 373223d | sign-off `mutants`, run 21 |
+| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d in the whole run | sign-off `coverage`, run 21; CI runs it |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 75% (15 of 20) on run 21 (RTL of commit 373223d) | sign-off `mutants`, run 21 |
 | netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 21 |
-| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (open against the ceiling; build/signoff/r21_fig) | sign-off `size`, run 21 |
+| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated, 62,000 planned ceiling, 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (open against the ceiling) | sign-off `size`, run 21 |
 | starting utilization on the L | 46% | 46.9% on run 21 (L of 3,648,038 um2) | `scripts/check_floorplan.tcl`, run 21 |
 | copy separation | at least 20 um | 20.64 um over all voted registers on run 21's final database | `scripts/check_floorplan.tcl`, run 21 |
 | scan chain lengths | within 10% | 16 chains of 423 or 424 flops, 127 lockup latches | run 21 |
@@ -75,10 +80,10 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | slew, capacitance, fanout | Liberty and SDC limits | 77 pins over the slew limit at slow (bank 1's A_DIN[49], 2.43 ns against 0.60), 7 over capacitance (bank 1's check macro A_DOUT[5], 89 fF against 64), fanout 16 against 8 on the SPI clock tree's root (open) | sign-off, run 21 |
 | clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | clock slew up to 999 ps on 107 of 6,910 clock pins (rx_fifo's entry 6 clock leaf, seven pins over a 915 um box); port skew passes (open) | sign-off, run 21 |
 | top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 21 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 91,167 routed nets on Metal1 to Metal5 and none in the blocked square on run 21 | sign-off and own check, run 21 |
-| static IR drop per rail | at most 3%, fed at the pads | passes at 110.1 mW on the workload (power from build/signoff/r21_fig) | sign-off `power`, `ir`, run 21 |
+| static IR drop per rail | at most 3%, fed at the pads | passes at 110.1 mW on the workload | sign-off `power`, `ir`, run 21 |
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 21 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 21 |
-| DRC | sign-off | run 21's GDS: every deck but one of the extra rules has run; the only marker counted is Slt.c.TM2 (1), the west VDD pad strap of 30.02 um, fixed from run 22 on by commit 90fe791 (open); run 19's GDS gave the same on the same decks; Pad.fR on the kit's bond pads is noted by sign-off and not counted | sign-off `drc` |
+| DRC | sign-off | run 21's GDS, main and extra rules (11,111 s): one marker, Slt.c.TM2 at (312.19, 1042.99), the west VDD pad strap of 30.02 um, fixed from run 22 on by commit 90fe791 (open); density and every other rule pass; Pad.fR on the kit's bond pads is noted by sign-off and not counted | sign-off `drc` |
 | LVS | sign-off | every item (22) passes on run 21's GDS with seal ring and fill (3,636 s) | sign-off `lvs`, run 21 |
 | SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.508 ns, functional address +3.10 ns and write data +2.33 ns, BIST address +4.48 ns and write data +4.52 ns | `scripts/check_sram_paths.tcl`, run 21 |
 | IR drop and current density at the pads | 3%, kit DC limits | 0.62% on VDD and 0.64% on VSS, at most 49.6% of the limit; every pad's straps carry the rail's whole cell current | `scripts/check_supply.tcl` of commit 367d237, run 21 |
@@ -129,6 +134,9 @@ under Open.
   rx_fifo's head select and hold by up to 0.70 ns in rx_fifo, with clock
   slew of 1,283 ps there (runs/013); its drc and lvs were still running
   when this was written.
+- `make signoff STAGE=base` runs the same command as the whole run of
+  run 21, but from a clean checkout it rebuilds the flow from synthesis
+  first; that whole sequence has not been run in one go.
 - rx_fifo's cells lie wherever the single logic found room, so its head
   select and its entries' gated clock leaves (up to 915 um across) reach
   far; the head select and the entries' hold want rx_fifo placed together.
@@ -140,13 +148,11 @@ under Open.
   congested guides (DRT-0352). So `make eco` and the default `make
   signoff` do not run through; `make signoff STAGE=base` signs off the
   flow's own database, and no figure above comes from an ECO.
-- DRC: sign-off's drc on run 21's GDS, every deck but one of the
-  extra rules, counts one marker, Slt.c.TM2: the west VDD pad's 30 um
-  strap, joined to a grid stripe, was 30.02 um wide and needs slits above
-  30 um. Commit 90fe791 makes the straps 26 um (run 22 on). The fill and
-  strap faults of run 17's DRC are gone. The last deck of the extra rules
-  takes about three hours on this die and had not finished on run 21's
-  GDS when this was written.
+- DRC: sign-off's drc on run 21's GDS (main and extra rules) counts one
+  marker, Slt.c.TM2: the west VDD pad's 30 um strap, joined to a grid
+  stripe, was 30.02 um wide, and metal over 30 um needs slits. Commit
+  90fe791 makes the straps 26 um (run 22 on; its drc had not finished when
+  this was written). The fill and strap faults of run 17's DRC are gone.
 - Sign-off's top-layer item counts each port, which on this padded chip is
   its bond pad on TopMetal2, as a net above Metal5 (48 of them with
   signoff 1.6d, tried again on run 21). It stays open as a `tool:` row;
@@ -216,7 +222,7 @@ plain folder elsewhere. The test command that CI runs is `bash .ci/run`.
 | `models/` | Murphi models of the link protocol and the queue pipeline |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, unit interfaces, design review, pad list |
-| `runs/` | table of runs and records of the runs that decided something |
+| `runs/` | table of runs and records of the runs that decided something; `runs/signoff.csv`, the figures that sign-off's record item holds later runs to, written by `signoff run --record` (run 21) |
 | `scripts/` | the project's own checks on the layout, the GDS finishing, and the routed-length report (`route_detours.py`) |
 | `sim/` | the project's netlist simulations: scan chains and shift, BIST, read latency, outputs after reset |
 | `tests/` | the own checks' runs on damaged inputs (`own_checks.sh`, `sim_faults.sh`) |
