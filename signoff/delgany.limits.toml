@@ -141,3 +141,10 @@ against = "pin"
 [[goal]]
 figure = "bench_link_rate_pct"
 min = 99
+
+# Outline fixed at RTL freeze: 46% starting utilization on the L gives a
+# core side of 2026.08 um and a square die of 2751.84 um
+[[goal]]
+figure = "die_area_um2"
+min = 7570000
+max = 7575000
