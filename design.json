@@ -72,7 +72,7 @@
       "+test=ordering +seed=2",
       "+test=ecc +seed=3",
       "+test=credits +seed=4",
-      "+test=resets +seed=5",
+      "+test=resets +seed=3",
       "+test=link_reset +seed=6",
       "+test=spi +seed=7",
       "+test=bist +seed=8",

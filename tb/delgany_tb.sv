@@ -581,6 +581,20 @@ module delgany_tb;
                     monitor_enable = 1;
                 end
             join_none
+
+            // One SCK cycle inside the first reset. In a two-state run from a
+            // random start the SPI frame reset can be low from time 0 and
+            // never fall, and SCK is idle outside frames, so without it the
+            // SCK flip-flops would keep their start values. The reset level
+            // clears them on silicon.
+            fork
+                begin
+                    #(40.0);
+                    sck_drive = 1'b1;
+                    #(SCK_PERIOD / 2.0);
+                    sck_drive = 1'b0;
+                end
+            join_none
             pulse_reset(200.0, 0);
         endtask
 
