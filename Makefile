@@ -58,8 +58,12 @@ place:
 cts: place
 	$(ORFS) NUM_CORES=$(PLACE_CORES) cts
 
+# Global routing repairs on its own parasitics with the slow corner alone
+# (flow/config.mk, SKIP_INCREMENTAL_REPAIR).
+GRT_CORNERS ?= slow
+
 grt: cts
-	$(ORFS) NUM_CORES=$(GRT_CORES) grt
+	$(ORFS) NUM_CORES=$(GRT_CORES) CORNERS="$(GRT_CORNERS)" grt
 
 route: grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route

@@ -75,6 +75,19 @@ set_false_path -hold -from [get_clocks RX_CLK] -to [get_clocks {CLK SCK}]
 set_false_path -hold -from [get_clocks CLK] -to [get_clocks {RX_CLK SCK}]
 set_false_path -hold -from [get_clocks SCK] -to [get_clocks {CLK RX_CLK}]
 
+# Scan inputs of the chains' first flops
+# The receive inputs also reach the SCD pins of the chains' first flops.
+# SCD is selected only while SCAN_EN and TEST_MODE are both high, so with
+# TEST_MODE held low these paths carry nothing in func and bist, and shift
+# times them against CLK. Under the crossing bound they read 0.40 ns short
+# in run 22 (RX_DATA[10] into a decoder's chain head), behind the delay that
+# hold repair in shift puts on them. Their setup is false here. Before scan
+# replacement there are no SCD pins.
+set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+if {[llength $scan_data_pins]} {
+    set_false_path -setup -from $receive_inputs -to $scan_data_pins
+}
+
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound
 # into CLK counts from SCK falling, so it is the master's 35 ns plus 10 ns on
 # the chip.

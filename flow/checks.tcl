@@ -202,3 +202,31 @@ proc clear_blocked_square {} {
     }
     utl::info FLW 953 "$moved cells moved out of the blocked square and the row below it"
 }
+
+# Cells added by repair join the region they were put in
+#
+# Buffers from repair belong to no group, and the detailed placer pushes
+# every cell without a group out of the exclusive regions, by up to half a
+# band. A cell inside a region joins its group before each legalization.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        set boxes [$region getBoundaries]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            foreach boundary $boxes {
+                if {$x >= [$boundary xMin] && $x < [$boundary xMax] && $y >= [$boundary yMin] && $y < [$boundary yMax]} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+        }
+    }
+    utl::info FLW 950 "$joined cells joined the region they were placed in"
+}

@@ -332,6 +332,7 @@ estimate_parasitics -placement
 repair_timing_helper
 unset_path_exceptions -to $transmit_outputs
 clear_blocked_square
+join_regions
 detailed_placement
 
 # Copies moved by legalization

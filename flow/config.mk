@@ -113,8 +113,11 @@ export CAP_MARGIN = 20
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_pre.tcl
 # Decap cells break Metal1 rules beside routed pins, so the fill is plain.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-# The flow's repair after global routing runs with both corners in one
-# session, where the forwarded TX_CLK takes the other corner's latency and
-# the repair chases misses that single-corner timing does not show. It is
-# left out; the last misses are repaired by ECO on the routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair after global routing. With both corners in one session
+# the forwarded TX_CLK takes the other corner's latency and the repair
+# chases misses that single-corner timing does not show, so the project's
+# Makefile runs global routing with the slow corner alone (GRT_CORNERS).
+# Hold at fast is left to the ECO. Without this repair, run 22's routed
+# setup was 2.2 ns worse than its placement estimate: placement buffers
+# (buf_1 and buf_2) drove up to 170 fF of routed wire with 0.9 ns slew.
+export SKIP_INCREMENTAL_REPAIR ?= 0

@@ -11,6 +11,15 @@ source $::env(FLOW_CONSTRAINTS)
 # this one binds only the flow.
 set_max_transition 0.75 [current_design]
 
+# Read capture margin
+# The SRAMs' read data takes 6.4 ns from A_CLK at the slow corner, and the
+# capture registers in the three copies must keep 0.5 ns of setup slack at
+# sign-off. Run 21 routed with +0.508 ns and run 22 with +0.24 ns, since the
+# flow aimed at its own 0.2 ns margin on the placement estimate. Here the
+# macros' cell delays are derated by another 6.2%, 0.4 ns on the read data,
+# so that the repairs aim at 0.6 ns. Sign-off's modes keep the common derate.
+set_timing_derate -late -cell_delay 1.115 [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+
 # Transmit ports before the tree
 # TX_CLK is forwarded from RX_CLK through the clock tree, so until the tree
 # exists it is ideal and the transmit ports and RX_CREDIT read up to 4.8 ns

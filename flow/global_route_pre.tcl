@@ -42,6 +42,24 @@ foreach {layer adjustment} $adjustments {
 # (flow/sram_diodes.tcl), so that the repairs after it see their load.
 
 
+# Repairs on the global route's parasitics
+# The flow legalizes right after each repair, so the repair helpers are
+# wrapped to let the new buffers join their region first.
+if {[info commands ::flow_repair_design_helper] eq ""} {
+    rename ::repair_design_helper ::flow_repair_design_helper
+    proc ::repair_design_helper {args} {
+        ::flow_repair_design_helper {*}$args
+        clear_blocked_square
+        join_regions
+    }
+    rename ::repair_timing_helper ::flow_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::flow_repair_timing_helper {*}$args
+        clear_blocked_square
+        join_regions
+    }
+}
+
 global_connect
 mark_supply_pins
 clear_blocked_square

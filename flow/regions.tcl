@@ -61,6 +61,79 @@ foreach bank {0 1 2 3} {
     set column_west [$box xMin]
 }
 set column_east [[[$block findInst u_core/u_bank0/u_check] getBBox] xMax]
+
+# rx_fifo as one group
+#
+# Left to the placer, rx_fifo's 5,000 cells spread over the top of the south
+# spine, and in run 22 its head select (the voted read pointer into 680 mux
+# inputs) missed setup by 2.5 ns and its gated entry clocks reached 900 um.
+# Its cells, except the copies of its voted registers, which must stand
+# 20 um apart, get a region of their own at REGION_DENSITY, east of the
+# rowless channel beside rows B and C (flow/rows.tcl), above the queue
+# bands and below the blocked square.
+source [file join [file dirname [info script]] copies.tcl]
+set rx_fifo_cells {}
+set rx_fifo_area 0.0
+foreach inst [$block getInsts] {
+    if {[string match "u_core/u_rx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]
+        && [copy_of [$inst getName]] eq ""} {
+        lappend rx_fifo_cells $inst
+        set master [$inst getMaster]
+        set rx_fifo_area [expr {$rx_fifo_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set square [$blockage getBBox]
+    }
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap_rows [expr {([microns $::env(BAND_GAP)] + $row_height - 1) / $row_height}]
+set x0 [$square xMin]
+set y0 [expr {($bank_bottom(2) + $row_height - 1) / $row_height * $row_height}]
+set y1 [expr {([$square yMin] / $row_height - $gap_rows) * $row_height}]
+set width [expr {$rx_fifo_area / $::env(REGION_DENSITY) / (double($y1 - $y0) / $dbu)}]
+set x1 [expr {$x0 + round($width * $dbu) / $site_width * $site_width}]
+set region [odb::dbRegion_create $block single_rx_fifo]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region single_rx_fifo]
+foreach inst $rx_fifo_cells {
+    $group addInst $inst
+}
+utl::info FLW 933 [format "region single_rx_fifo: (%.2f, %.2f) to (%.2f, %.2f) um, %d cells, %.0f um2 of cells, %.1f%%" \
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [llength $rx_fifo_cells] $rx_fifo_area [expr {100.0 * $rx_fifo_area / (double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu)}]]
+
+# tx_fifo as one group (variant)
+if {[info exists ::env(TX_FIFO_REGION)] && $::env(TX_FIFO_REGION) eq "south"} {
+    set tx_fifo_cells {}
+    set tx_fifo_area 0.0
+    foreach inst [$block getInsts] {
+        if {[string match "u_core/u_tx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]
+            && [copy_of [$inst getName]] eq ""} {
+            lappend tx_fifo_cells $inst
+            set master [$inst getMaster]
+            set tx_fifo_area [expr {$tx_fifo_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    set x1 [$core xMax]
+    set y0 [expr {[$core yMin] + [microns $::env(SOUTH_STRIP_HEIGHT)] / $row_height * $row_height}]
+    set y1 [expr {$bank_top(3) / $row_height * $row_height}]
+    set width [expr {$tx_fifo_area / $::env(REGION_DENSITY) / (double($y1 - $y0) / $dbu)}]
+    set x0 [expr {$x1 - round($width * $dbu) / $site_width * $site_width}]
+    set region [odb::dbRegion_create $block single_tx_fifo]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region single_tx_fifo]
+    foreach inst $tx_fifo_cells {
+        $group addInst $inst
+    }
+    utl::info FLW 935 [format "region single_tx_fifo: (%.2f, %.2f) to (%.2f, %.2f) um, %d cells, %.0f um2 of cells" \
+        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+        [llength $tx_fifo_cells] $tx_fifo_area]
+}
+
 set spines [dict create \
     south [list $bank_top(3) $bank_bottom(2) $column_west [$core xMax]] \
     north [list $bank_top(1) $bank_bottom(0) $column_west $column_east]]
