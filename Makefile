@@ -103,6 +103,93 @@ gds: $(FINAL_STEP)
 	mkdir -p $(dir $(GDS))
 	$(PYTHON_EXE) scripts/finish_gds.py $(FINAL)/6_final.gds $(GDS)
 
+# Hand-off views in build/views, from the routed database and GDS that
+# sign-off judges for STAGE (signoff/delgany.toml) and from the extraction of
+# sign-off's own run on it. A missing database or GDS is built by the gds
+# target, and missing parasitics by sign-off's parasitics group. Every
+# openroad session holds one corner and runs on one thread, VIEW_JOBS at a
+# time.
+VIEWS ?= $(BUILD)/views
+VIEW_LOGS ?= $(VIEWS)_logs
+VIEW_ODB ?= $(BUILD)/flow/results/ihp-sg13g2/delgany/$(STAGE)/6_final.odb
+VIEW_GDS ?= $(GDS)
+VIEW_EXTRACTION ?= $(BUILD)/signoff/$(STAGE)_timing
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES := func bist shift
+VIEW_JOBS ?= 3
+VIEW_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
+VIEW_SCRIPTS := scripts/view_inputs.tcl
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc) constraints/common.tcl constraints/functional.tcl
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_EXTRACTION)/parasitics/$(corner).spef)
+
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/spef/delgany_$(corner).spef) \
+	$(VIEWS)/gds/delgany.gds $(VIEWS)/pads/pads.csv $(VIEWS)/pads/pads.rst \
+	$(VIEWS)/verilog/delgany.v $(VIEWS)/verilog/delgany_layout.v $(VIEWS)/lef/delgany.lef \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/sdc/delgany_$(mode).sdc) \
+	$(addprefix $(VIEWS)/,$(VIEW_CONSTRAINTS)) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/lib/delgany_$(corner).lib)
+
+.PHONY: views view-files
+
+views:
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(VIEW_JOBS) view-files; \
+	scripts/check_views.sh $(VIEW_FILES); \
+	echo "views: STAGE=$(STAGE) in $$(( $$(date +%s) - start )) s"
+
+view-files: $(VIEW_FILES)
+
+$(VIEW_ODB) $(VIEW_GDS) &:
+	$(MAKE) --no-print-directory gds STAGE=$(STAGE)
+	test -s $(VIEW_ODB) && test -s $(VIEW_GDS)
+
+$(VIEW_SPEFS) &: $(VIEW_ODB)
+	signoff run $(CONFIG) -D stage=$(STAGE) --only parasitics --out $(VIEW_EXTRACTION) || true
+	scripts/check_views.sh $(VIEW_SPEFS)
+
+$(VIEWS)/spef/delgany_%.spef: $(VIEW_EXTRACTION)/parasitics/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+	scripts/check_views.sh $@ || { rm -f $@; exit 1; }
+
+$(VIEWS)/gds/delgany.gds: $(VIEW_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+	scripts/check_views.sh $@ || { rm -f $@; exit 1; }
+
+$(VIEWS)/constraints/%: constraints/%
+	mkdir -p $(@D)
+	cp $< $@
+
+# The committed pad list must be the one that the table gives
+$(VIEWS)/pads/pads.csv $(VIEWS)/pads/pads.rst &: flow/pads.tsv flow/pad_table.tcl flow/config.mk
+	mkdir -p $(VIEWS)/pads
+	tclsh flow/pad_table.tcl doc $(VIEWS)/pads
+	for file in pads.csv pads.rst; do \
+		cmp -s doc/$$file $(VIEWS)/pads/$$file || { echo "FAIL views: doc/$$file differs from the table, run tclsh flow/pad_table.tcl doc"; exit 1; }; \
+	done
+
+$(VIEWS)/verilog/delgany.v $(VIEWS)/verilog/delgany_layout.v $(VIEWS)/lef/delgany.lef &: \
+		$(VIEW_ODB) $(VIEWS)/pads/pads.csv scripts/write_views.tcl $(VIEW_SCRIPTS)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=slow_1p08V_125C VIEW_OUT=$(VIEWS) VIEW_PADS=$(VIEWS)/pads/pads.csv \
+		$(VIEW_OPENROAD) scripts/write_views.tcl > $(VIEW_LOGS)/layout.log 2>&1 || { tail -20 $(VIEW_LOGS)/layout.log; exit 1; }
+	scripts/check_views.sh $(VIEWS)/verilog/delgany.v $(VIEWS)/verilog/delgany_layout.v $(VIEWS)/lef/delgany.lef
+
+$(VIEWS)/sdc/delgany_%.sdc: $(VIEW_ODB) $(VIEW_CONSTRAINTS) scripts/write_sdc.tcl $(VIEW_SCRIPTS)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=slow_1p08V_125C VIEW_SDC=constraints/$*.sdc VIEW_FILE=$@ \
+		$(VIEW_OPENROAD) scripts/write_sdc.tcl > $(VIEW_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/sdc_$*.log; exit 1; }
+	scripts/check_views.sh $@
+
+# Each corner's model from functional constraints, with that corner alone
+# loaded: with several, every model gets the slow clock-to-output.
+$(VIEWS)/lib/delgany_%.lib: $(VIEWS)/spef/delgany_%.spef $(VIEW_ODB) $(VIEW_CONSTRAINTS) scripts/write_liberty.tcl $(VIEW_SCRIPTS)
+	mkdir -p $(VIEW_LOGS)
+	VIEW_ODB=$(VIEW_ODB) VIEW_CORNER=$* VIEW_SPEF=$< VIEW_SDC=constraints/func.sdc VIEW_FILE=$@ \
+		$(VIEW_OPENROAD) scripts/write_liberty.tcl > $(VIEW_LOGS)/liberty_$*.log 2>&1 || { tail -20 $(VIEW_LOGS)/liberty_$*.log; exit 1; }
+	scripts/check_views.sh $@
+
 # Checks on the detailed placement, as CI runs them. The copies of the
 # single logic are spread apart for the last time after legalization.
 PLACE_ODB := $(RESULTS)/3_place.odb

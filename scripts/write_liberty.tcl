@@ -1,0 +1,82 @@
+# Timing model of the chip at one corner, on sign-off's extraction
+
+source [file join [file dirname [info script]] view_inputs.tcl]
+
+# Parasitics
+set spef $::env(VIEW_SPEF)
+set handle [open $spef]
+set divider {}
+for {set count 0} {$count < 40 && [gets $handle line] >= 0} {incr count} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+        break
+    }
+}
+close $handle
+if {$divider eq ""} {
+    utl::error FLW 950 "$spef has no *DIVIDER line in its header"
+}
+sta::set_path_divider $divider
+read_spef $spef
+sta::set_path_divider /
+
+# Every driven wire must be annotated. Ports, the pads' outer pins and
+# the tree's dummy loads, whose outputs drive nothing, have no wire.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set unexpected {}
+foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+        continue
+    }
+    if {[$block findBTerm $name] ne "NULL"} {
+        continue
+    }
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+        if {[[$inst getMaster] isPad]} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                continue
+            }
+        }
+    }
+    lappend unexpected $name
+}
+if {[llength $unexpected] > 0} {
+    utl::error FLW 951 "[llength $unexpected] drivers without parasitics from $spef, such as [lrange $unexpected 0 4]"
+}
+
+# Functional constraints with the tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# write_timing_model counts a clock port's driving cell into every arc, so
+# the model must come from constraints without one.
+file mkdir [file dirname $::env(VIEW_FILE)]
+set constraints [file rootname $::env(VIEW_FILE)]_applied.sdc
+write_sdc -no_timestamp $constraints
+set handle [open $constraints]
+set applied [read $handle]
+close $handle
+file delete $constraints
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set port [get_full_name $source]
+        if {[regexp "set_driving_cell\[^\n\]*\\{$port\\}" $applied]} {
+            utl::error FLW 952 "clock port $port has a driving cell in $::env(VIEW_SDC)"
+        }
+    }
+}
+
+report_worst_slack -max
+report_worst_slack -min
+
+write_timing_model -library_name delgany_$corner -cell_name delgany $::env(VIEW_FILE)
