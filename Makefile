@@ -162,11 +162,13 @@ $(VIEWS)/constraints/%: constraints/%
 	cp $< $@
 
 # The committed pad list must be the one that the table gives
-$(VIEWS)/pads/pads.csv $(VIEWS)/pads/pads.rst &: flow/pads.tsv flow/pad_table.tcl flow/config.mk
+$(VIEWS)/pads/pads.csv $(VIEWS)/pads/pads.rst &: flow/pads.tsv flow/pad_table.tcl flow/config.mk doc/pads.csv doc/pads.rst
 	mkdir -p $(VIEWS)/pads
 	tclsh flow/pad_table.tcl doc $(VIEWS)/pads
 	for file in pads.csv pads.rst; do \
-		cmp -s doc/$$file $(VIEWS)/pads/$$file || { echo "FAIL views: doc/$$file differs from the table, run tclsh flow/pad_table.tcl doc"; exit 1; }; \
+		cmp -s doc/$$file $(VIEWS)/pads/$$file || { \
+			echo "FAIL views: doc/$$file differs from the table, run tclsh flow/pad_table.tcl doc"; \
+			rm -f $(VIEWS)/pads/pads.csv $(VIEWS)/pads/pads.rst; exit 1; }; \
 	done
 
 $(VIEWS)/verilog/delgany.v $(VIEWS)/verilog/delgany_layout.v $(VIEWS)/lef/delgany.lef &: \

@@ -1,6 +1,66 @@
-# Netlists and LEF abstract of the routed chip, and its bond pads against the pad list
+# Bond pads against the pad list, then the netlists and LEF abstract of the routed chip
 
 source [file join [file dirname [info script]] view_inputs.tcl]
+
+# Bond pads against the pad list
+# Every pad's bond pad and its port's pin must sit at the centre that the
+# pad list gives.
+set handle [open $::env(VIEW_PADS)]
+set rows {}
+while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string match "pad,*" $line] || $line eq ""} {
+        continue
+    }
+    lappend rows [split $line ,]
+}
+close $handle
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set units [$block getDbUnitsPerMicron]
+set errors {}
+foreach row $rows {
+    lassign $row pad side order instance cell signal direction pair x y lead
+    set want [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
+    set bond [$block findInst IO_BOND_$instance]
+    if {$bond eq "NULL"} {
+        lappend errors "$instance has no bond pad IO_BOND_$instance"
+    } elseif {[centre [$bond getBBox]] ne $want} {
+        lappend errors "bond pad of $instance at [centre [$bond getBBox]], the list says $want"
+    }
+    set bterm [$block findBTerm $signal]
+    if {$bterm eq "NULL"} {
+        lappend errors "no port $signal for $instance"
+        continue
+    }
+    set found 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[centre $box] eq $want} {
+                set found 1
+            }
+        }
+    }
+    if {!$found} {
+        lappend errors "port $signal has no pin centred on $instance's bond pad $want"
+    }
+}
+set bond_count 0
+foreach inst [$block getInsts] {
+    if {[string match IO_BOND_* [$inst getName]]} {
+        incr bond_count
+    }
+}
+if {$bond_count != [llength $rows]} {
+    lappend errors "$bond_count bond pads in the layout, [llength $rows] in the list"
+}
+if {[llength $rows] == 0 || [llength $errors] > 0} {
+    utl::error FLW 945 "bond pads differ from $::env(VIEW_PADS) ([llength $rows] rows):\n  [join [lrange $errors 0 19] "\n  "]"
+}
+utl::info FLW 946 "bond pads: all [llength $rows] match $::env(VIEW_PADS)"
+
 set views $::env(VIEW_OUT)
 file mkdir $views/verilog $views/lef
 
@@ -136,7 +196,6 @@ proc subtract {box holes} {
     return $rects
 }
 
-set units [$block getDbUnitsPerMicron]
 if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
     utl::error FLW 943 "LEF abstract has no obstructions"
 }
@@ -165,61 +224,3 @@ set text [string map [list "\n  OBS\n$obstructions\n  END\n" "\n  OBS\n[join $re
 set handle [open $views/lef/delgany.lef w]
 puts -nonewline $handle $text
 close $handle
-
-# Bond pads against the pad list
-# Every pad's bond pad and its port's pin must sit at the centre that the
-# pad list gives.
-set handle [open $::env(VIEW_PADS)]
-set rows {}
-while {[gets $handle line] >= 0} {
-    if {[string match "#*" $line] || [string match "pad,*" $line] || $line eq ""} {
-        continue
-    }
-    lappend rows [split $line ,]
-}
-close $handle
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set errors {}
-foreach row $rows {
-    lassign $row pad side order instance cell signal direction pair x y lead
-    set want [list [expr {round($x * $units)}] [expr {round($y * $units)}]]
-    set bond [$block findInst IO_BOND_$instance]
-    if {$bond eq "NULL"} {
-        lappend errors "$instance has no bond pad IO_BOND_$instance"
-    } elseif {[centre [$bond getBBox]] ne $want} {
-        lappend errors "bond pad of $instance at [centre [$bond getBBox]], the list says $want"
-    }
-    set bterm [$block findBTerm $signal]
-    if {$bterm eq "NULL"} {
-        lappend errors "no port $signal for $instance"
-        continue
-    }
-    set found 0
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[centre $box] eq $want} {
-                set found 1
-            }
-        }
-    }
-    if {!$found} {
-        lappend errors "port $signal has no pin centred on $instance's bond pad $want"
-    }
-}
-set bond_count 0
-foreach inst [$block getInsts] {
-    if {[string match IO_BOND_* [$inst getName]]} {
-        incr bond_count
-    }
-}
-if {$bond_count != [llength $rows]} {
-    lappend errors "$bond_count bond pads in the layout, [llength $rows] in the list"
-}
-if {[llength $rows] == 0 || [llength $errors] > 0} {
-    utl::error FLW 945 "bond pads differ from $::env(VIEW_PADS) ([llength $rows] rows):\n  [join [lrange $errors 0 19] "\n  "]"
-}
-utl::info FLW 946 "bond pads: all [llength $rows] match $::env(VIEW_PADS)"

@@ -142,6 +142,30 @@ if [ "$stage" = final ]; then
         "$work/slow_signoff/parasitics/slow_1p08V_125C.spef" u_core/u_bank0/u_data
     expect_fault "FAIL SRAM" sram_slow env CHECK_MODE=func CHECK_ODB="$final_odb" SIGNOFF_OUT="$work/slow_signoff" \
         "${openroad[@]}" scripts/check_sram_paths.tcl
+
+    # Bond pads of the routed database against a pad list with one centre moved by 1 um
+    sed -e '/^27,south,/s/,1152\.00,105\.00,/,1153.00,105.00,/' doc/pads.csv > "$work/pads_moved.csv"
+    expect_fault "bond pad of u_pad_tx_clk at 1152000 105000, the list says 1153000 105000" views_bond_pads \
+        env VIEW_ODB="$final_odb" VIEW_CORNER=slow_1p08V_125C VIEW_OUT="$work/views_bond" VIEW_PADS="$work/pads_moved.csv" \
+        "${openroad[@]}" scripts/write_views.tcl
+    rm -rf "$work/views_bond"
+
+    # Hand-off views from an extraction whose typical corner is empty
+    views_bad=$work/views_bad
+    if [ ! -f "$final_odb" ] || [ ! -f "$final_gds" ] || [ ! -f "$signoff_out/parasitics/slow_1p08V_125C.spef" ]; then
+        echo "MISS views_empty_spef: no routed database, GDS or sign-off parasitics"
+        failed=$((failed + 1))
+    else
+        mkdir -p "$views_bad/parasitics"
+        for corner in slow_1p08V_125C fast_1p32V_m40C; do
+            cp "$signoff_out/parasitics/$corner.spef" "$views_bad/parasitics/"
+        done
+        : > "$views_bad/parasitics/typ_1p20V_25C.spef"
+        expect_fault "FAIL views: .*/spef/delgany_typ_1p20V_25C.spef is empty" views_empty_spef \
+            make --no-print-directory views VIEW_ODB="$final_odb" VIEW_GDS="$final_gds" \
+            VIEW_EXTRACTION="$views_bad" VIEWS="$views_bad/views"
+        rm -rf "$views_bad"
+    fi
 fi
 
 echo "checks: $passed passed, $failed failed"
