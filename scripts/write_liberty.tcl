@@ -79,4 +79,10 @@ foreach clock [all_clocks] {
 report_worst_slack -max
 report_worst_slack -min
 
+# The forwarded TX_CLK is a generated clock on an output port, and the model
+# gives that pin arcs from itself alone (run 22 at slow: 7.2 ns on the rising
+# edge, 52 ns on the falling one), which mean nothing. The transmit outputs
+# are modelled against RX_CLK; the forwarded clock's own delay comes from the
+# netlist, SPEF and SDC views, not from this model.
+
 write_timing_model -library_name delgany_$corner -cell_name delgany $::env(VIEW_FILE)
