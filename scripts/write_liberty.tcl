@@ -80,8 +80,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # The forwarded TX_CLK is a generated clock on an output port, and the model
-# gives that pin arcs from itself alone (run 22 at slow: 7.2 ns on the rising
-# edge, 52 ns on the falling one), which mean nothing. The transmit outputs
+# gives that pin arcs from itself alone (run 22 at slow: a 7.2 ns rise and a
+# 52 ns fall after its own rising edge, negative delays after the falling
+# one), which mean nothing. The transmit outputs
 # are modelled against RX_CLK; the forwarded clock's own delay comes from the
 # netlist, SPEF and SDC views, not from this model.
 
