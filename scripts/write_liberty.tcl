@@ -82,8 +82,8 @@ report_worst_slack -min
 # The forwarded TX_CLK is a generated clock on an output port, and the model
 # gives that pin arcs from itself alone (run 22 at slow: a 7.2 ns rise and a
 # 52 ns fall after its own rising edge, negative delays after the falling
-# one), which mean nothing. The transmit outputs
-# are modelled against RX_CLK; the forwarded clock's own delay comes from the
-# netlist, SPEF and SDC views, not from this model.
+# one), which mean nothing. The transmit outputs are modelled against
+# RX_CLK, and the forwarded clock's own delay must be taken from the netlist,
+# SPEF and SDC views.
 
 write_timing_model -library_name delgany_$corner -cell_name delgany $::env(VIEW_FILE)
