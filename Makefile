@@ -108,7 +108,7 @@ gds: $(FINAL_STEP)
 # sign-off's own run on it. A missing database or GDS is built by the gds
 # target, and missing parasitics by sign-off's parasitics group. Every
 # openroad session holds one corner and runs on one thread, VIEW_JOBS at a
-# time. From run 22's database, GDS and extraction the views took 62 s.
+# time. From run 22's database, GDS and extraction the views took 62 to 71 s.
 VIEWS ?= $(BUILD)/views
 VIEW_LOGS ?= $(VIEWS)_logs
 VIEW_ODB ?= $(BUILD)/flow/results/ihp-sg13g2/delgany/$(STAGE)/6_final.odb
