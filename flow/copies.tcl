@@ -65,8 +65,8 @@ proc cell_gap {insts} {
 }
 
 # Free spot for a cell: inside a row and clear of the macros. The blocked
-# square has no rows.
-proc open_spot {block x y width} {
+# square has no rows. A cell of a group stays inside its region.
+proc open_spot {block x y width {group NULL}} {
     set inside 0
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -94,23 +94,29 @@ proc open_spot {block x y width} {
         }
     }
 
-    # The copy bands are exclusive, and legalization would push a single
-    # logic cell out of them again, often next to its copy.
+    # The regions are exclusive, and legalization would push a cell of
+    # another group out of them again, often next to its copy.
     if {![info exists ::region_boxes]} {
         set ::region_boxes {}
         foreach region [$block getRegions] {
             foreach box [$region getBoundaries] {
-                lappend ::region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                lappend ::region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$region getName]]
             }
         }
     }
+    set own [expr {$group eq "NULL" ? "" : [$group getName]}]
+    set in_own 0
     foreach box $::region_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lassign $box x0 y0 x1 y1 name
+        set overlaps [expr {$x + $width > $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+        if {$overlaps && $name ne $own} {
             return 0
         }
+        if {$name eq $own && $x >= $x0 && $x + $width <= $x1 && $y >= $y0 && $y < $y1} {
+            set in_own 1
+        }
     }
-    return 1
+    return [expr {$own eq "" || $in_own}]
 }
 
 # Move the copies of each close key apart about their centre: stacked
@@ -146,6 +152,7 @@ proc spread_copies {block rows minimum_um} {
         set centre_y [expr {$centre_y + ($sum_y / $count - $centre_y) / $row_height * $row_height}]
         set ordered [lsort -command copy_order $insts]
         set width [[[lindex $ordered 0] getMaster] getWidth]
+        set group [[lindex $ordered 0] getGroup]
         # A centre row cut by a macro's halo is shifted by up to three rows,
         # so that copies in a narrow channel can still sit side by side.
         set chosen ""
@@ -154,7 +161,7 @@ proc spread_copies {block rows minimum_um} {
             foreach pattern $patterns {
                 set fits 1
                 foreach {dx dy} $pattern {
-                    if {![open_spot $block [expr {$centre_x + $dx}] [expr {$row_y + $dy}] $width]} {
+                    if {![open_spot $block [expr {$centre_x + $dx}] [expr {$row_y + $dy}] $width $group]} {
                         set fits 0
                         break
                     }
@@ -174,7 +181,7 @@ proc spread_copies {block rows minimum_um} {
             set fits 1
             foreach inst $ordered dx [list [expr {-$across}] 0 $across] {
                 lassign [$inst getLocation] x y
-                if {![open_spot $block [expr {$x + $dx}] $y $width]} {
+                if {![open_spot $block [expr {$x + $dx}] $y $width $group]} {
                     set fits 0
                 }
             }

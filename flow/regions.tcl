@@ -67,16 +67,14 @@ set column_east [[[$block findInst u_core/u_bank0/u_check] getBBox] xMax]
 # Left to the placer, rx_fifo's 5,000 cells spread over the top of the south
 # spine, and in run 22 its head select (the voted read pointer into 680 mux
 # inputs) missed setup by 2.5 ns and its gated entry clocks reached 900 um.
-# Its cells, except the copies of its voted registers, which must stand
-# 20 um apart, get a region of their own at REGION_DENSITY, east of the
+# Its cells get a region of their own at REGION_DENSITY, east of the
 # rowless channel beside rows B and C (flow/rows.tcl), above the queue
-# bands and below the blocked square.
-source [file join [file dirname [info script]] copies.tcl]
+# bands and below the blocked square. The copies of its voted registers
+# are spread 20 um apart inside it (flow/copies.tcl).
 set rx_fifo_cells {}
 set rx_fifo_area 0.0
 foreach inst [$block getInsts] {
-    if {[string match "u_core/u_rx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]
-        && [copy_of [$inst getName]] eq ""} {
+    if {[string match "u_core/u_rx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]} {
         lappend rx_fifo_cells $inst
         set master [$inst getMaster]
         set rx_fifo_area [expr {$rx_fifo_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -110,8 +108,7 @@ if {[info exists ::env(TX_FIFO_REGION)] && $::env(TX_FIFO_REGION) eq "south"} {
     set tx_fifo_cells {}
     set tx_fifo_area 0.0
     foreach inst [$block getInsts] {
-        if {[string match "u_core/u_tx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]
-            && [copy_of [$inst getName]] eq ""} {
+        if {[string match "u_core/u_tx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]} {
             lappend tx_fifo_cells $inst
             set master [$inst getMaster]
             set tx_fifo_area [expr {$tx_fifo_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
