@@ -147,6 +147,19 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, added where a chain passes from one clock branch to another; transparent while the launching branch is low, and read only through SCD in shift"
 
+# BIST with a planted memory fault. The bench binds tb/bist_fault_probe.sv
+# into every macro model, where it also watches the macro pins.
+[[extra_bench]]
+top = "bist_fault_tb"
+files = ["tb/bist_fault_pkg.sv", "tb/bist_fault_probe.sv", "tb/bist_fault_tb.sv"]
+plusargs = [
+    "+fault=none",
+    "+fault=stuck +fault_macro=2 +fault_row=77 +fault_bit=41 +fault_value=1",
+    "+fault=stuck +fault_macro=7 +fault_row=300 +fault_bit=13 +fault_value=0",
+    "+fault=coupling +fault_macro=4 +fault_row=450 +fault_aggressor=12 +fault_bit=63",
+    "+fault=coupling +fault_macro=1 +fault_row=200 +fault_aggressor=199 +fault_bit=0",
+]
+
 # Power on the sustained workload, fed at the core supply pads
 [power]
 workload = "test=workload,seed=1"
