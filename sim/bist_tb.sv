@@ -99,11 +99,17 @@ module bist_tb;
         #(COMMAND_LATENCY);
         expect_register(BIST_CTRL, 16'h0003, 16'h0001, "BIST running");
 
-        // Wait for the pass pin, polling the done bit in case it never comes
+        // Wait for the pass pin, polling the done bit in case it never comes.
+        // An unknown BIST_CTRL ends the wait, since a netlist that has gone
+        // unknown simulates slowly and will not recover.
         done = 0;
         while (BIST_PASS !== 1'b1 && bist_cycles < BIST_CYCLES_TIMEOUT && !done) begin
             spi_read(BIST_CTRL, value);
             done = value[1];
+            if ($isunknown(value[1:0])) begin
+                fail($sformatf("BIST_CTRL reads 0x%04x while BIST runs", value));
+                done = 1;
+            end
         end
         if (BIST_PASS !== 1'b1 && done) begin
             repeat (16) @(posedge CLK);

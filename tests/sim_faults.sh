@@ -80,6 +80,40 @@ damage "$synth" "$work/no_bist_enable.v" disconnect u_check A_BIST_EN
 expect_fail bist "macro [0-9] did not pass" \
     sim/netlist_sim.sh bist "$work/no_bist_enable.v" "$work/bist"
 
+# BIST fault bench on the RTL, with bist_ctrl's expected read value one
+# cycle late. A sed script that no longer matches leaves the copy unchanged.
+bist_fault_bench() {
+    local case_file=$1
+    local obj=$2
+    shift 2
+    local sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    local sources=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+                   "$sram/RM_IHPSG13_1P_512x16_c2_bm_bist.v" tb/cell_models.sv)
+    local file
+    for file in $(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'); do
+        if [ "$file" = rtl/bist_ctrl.sv ]; then
+            sources+=("$case_file")
+        else
+            sources+=("$file")
+        fi
+    done
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+        -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --top-module bist_fault_tb -I. --Mdir "$obj" \
+        -o bench -j 2 "${sources[@]}" tb/bist_fault_pkg.sv tb/bist_fault_probe.sv tb/bist_fault_tb.sv \
+        > "$obj.build.log" 2>&1 || { echo "build failed (see $obj.build.log)"; return 1; }
+    "$obj/bench" "$@" | tee "$obj.run.log"
+    [ "$(grep -v '^- ' "$obj.run.log" | tail -n 1)" = "BENCH PASS" ]
+}
+
+sed -f tests/cases/bist_expect_late.sed rtl/bist_ctrl.sv > "$work/bist_expect_late.sv"
+if cmp -s rtl/bist_ctrl.sv "$work/bist_expect_late.sv"; then
+    echo "MISS bist_expect_late: tests/cases/bist_expect_late.sed no longer changes rtl/bist_ctrl.sv"
+    failed=$((failed + 1))
+else
+    expect_fail bist_expect_late "macro [0-9] \(bank [0-9] (data|check)\): pass 0 fail 1, expected pass 1" \
+        bist_fault_bench "$work/bist_expect_late.sv" "$work/bist_expect_late" +fault=none +period_ns=8.511
+fi
+
 # Read latency: the tx_fifo push two cycles late
 damage "$synth" "$work/late_push.v" delay u_tx_fifo push wr_clk 2
 expect_fail read_latency "took (9|1[0-9]) cycles from pop to push" \
