@@ -1,12 +1,6 @@
 `timescale 1ns / 1ps
 
-// Watch and planted fault for one macro, placed inside the kit's SRAM model
-//
-// The benches put one probe into every SRAM_1P_behavioral_bm_bist, by bind
-// in Verilator and by a patched copy of the model in Icarus, because the
-// macro instances are named differently in the RTL, the flattened mutant
-// build and the final netlist. The probe finds its macro number from its own
-// path and reaches the model's array by the model's name.
+// Pin watch and planted fault for one macro, placed inside the kit's SRAM model
 module bist_fault_probe #(
     parameter int WIDTH = 64,
     parameter int ADDR_WIDTH = 9
@@ -27,7 +21,11 @@ module bist_fault_probe #(
 
     int macro = -1;
 
-    // Macro number: 2b for the data macro of bank b, 2b+1 for its check macro
+    // Macro number: 2b for the data macro of bank b, 2b+1 for its check
+    // macro. The macro instances are named differently in the RTL, the
+    // flattened mutant build and the final netlist, so the probe sits inside
+    // the model (by bind, or in a patched copy for Icarus), finds the bank
+    // in its own path and reaches the array by the model's name.
     initial begin
         string path;
         int bank;
