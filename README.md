@@ -167,16 +167,22 @@ under Open.
 - Mutants: three survivors over all modules, listed in `tb/README.rst`.
 - The BIST pin stage (commit 5b7cc52): after BIST leaves, the first
   functional access reaches the pins exactly two cycles after A_BIST_EN
-  falls, the macros' minimum (it was three); the bench does not catch an
-  off-by-one in bist_expect's alignment, because in this March C- sequence
-  the operation after each read expects the same value; the bank's port
+  falls, the macros' minimum (it was three); an off-by-one in
+  bist_expect's alignment is caught when the expectation comes a cycle
+  late (every macro fails, in both benches and in `tests/cases`), but one
+  a cycle early cannot show at any port, because in this March C-
+  sequence the operation after each read expects the same value; the bank's port
   registers are single flops, so an upset in them during BIST can give a
   false fail; and the short wire from them to the macro pins, with the
   macro clock 0.6 to 0.9 ns early, may need hold buffers.
-- With random start values, bench run `resets` with seed 3 fails (SPI_MISO
-  at 1 outside the data bits), as it did before the last bench change: the
-  frame reset is low from time 0, so the simulator sees no falling edge.
-  Sign-off's bench and gatesim do not use random start values.
+- With random start values (Verilator's `+verilator+rand+reset+2`),
+  `bist_fault_tb` seeds 1 and 7 read `ID` as 0x0000 in the first frame
+  after reset; the cause is not traced. Sign-off's benches start from zeros
+  and its mutant runs from all ones, which pass. The `resets` failure from
+  random starts (seed 3) was the simulation of the SPI frame reset, low
+  from time 0 without an edge; the bench now gives SCK one cycle inside the
+  power-up reset, as a board's idle master may, and `resets` runs at seed 3
+  (`tb/README.rst`, Power-up).
 - The GDS finishing fills the blocked square too (floating fill only),
   since a density window over it would otherwise miss the kit's minimum;
   no cell, wire or grid enters it (doc/plan.rst).
