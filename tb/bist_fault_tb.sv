@@ -156,14 +156,26 @@ module bist_fault_tb;
         $display("%t  fault: %s", $realtime, fault_text());
         faulty_macro = fault_kind == FAULT_NONE ? -1 : fault_macro;
 
-        // Reset and start-up clear. RST_N and SPI_CS_N start in their other
-        // state for a moment, since flip-flops with a random start see no
-        // reset without an edge. The pins are watched from the end of reset.
+        // Reset and start-up clear. RST_N starts high for a moment, so that
+        // the start state is in place before the reset is asserted. The pins
+        // are watched from the end of reset.
         RST_N = 1'b1;
-        SPI_CS_N = 1'b0;
         #(1.0);
         RST_N = 1'b0;
-        SPI_CS_N = 1'b1;
+
+        // One SCK cycle inside the reset, with SPI_CS_N high. In a two-state
+        // run from a random start the SPI frame reset can be low from time 0
+        // and never fall, so without it the SCK flip-flops would keep their
+        // start values into the first frame. The reset level clears them on
+        // silicon.
+        fork
+            begin
+                #(20.0);
+                SPI_SCK = 1'b1;
+                #(SCK_PERIOD / 2.0);
+                SPI_SCK = 1'b0;
+            end
+        join_none
         #(RESET_LENGTH);
         RST_N = 1'b1;
         watch_pins = 1'b1;
