@@ -175,14 +175,15 @@ under Open.
   registers are single flops, so an upset in them during BIST can give a
   false fail; and the short wire from them to the macro pins, with the
   macro clock 0.6 to 0.9 ns early, may need hold buffers.
-- With random start values (Verilator's `+verilator+rand+reset+2`),
-  `bist_fault_tb` seeds 1 and 7 read `ID` as 0x0000 in the first frame
-  after reset; the cause is not traced. Sign-off's benches start from zeros
-  and its mutant runs from all ones, which pass. The `resets` failure from
-  random starts (seed 3) was the simulation of the SPI frame reset, low
-  from time 0 without an edge; the bench now gives SCK one cycle inside the
-  power-up reset, as a board's idle master may, and `resets` runs at seed 3
-  (`tb/README.rst`, Power-up).
+- Random start values (Verilator's `+verilator+rand+reset+2`): the SPI
+  frame reset can be low from time 0 in a two-state run and never fall,
+  so the SCK flops kept their start values (`resets` at seed 3 failed on
+  SPI_MISO, and `bist_fault_tb` read `ID` as 0x0000 at 15 of 40 seeds).
+  Both benches now give SCK one cycle inside the power-up reset, as a
+  board's idle master may, and pass from random starts, zeros and all
+  ones (`tb/README.rst`, Power-up; `tb/bist_fault.rst`). Sign-off's benches
+  start from zeros and its mutant runs from all ones. No bench checks the
+  command toggle's copies for disagreement at power-up.
 - The GDS finishing fills the blocked square too (floating fill only),
   since a density window over it would otherwise miss the kit's minimum;
   no cell, wire or grid enters it (doc/plan.rst).
