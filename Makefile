@@ -59,11 +59,14 @@ cts: place
 	$(ORFS) NUM_CORES=$(PLACE_CORES) cts
 
 # Global routing repairs on its own parasitics with the slow corner alone
-# (flow/config.mk, SKIP_INCREMENTAL_REPAIR).
+# (flow/config.mk, SKIP_INCREMENTAL_REPAIR), and then hold at fast in a
+# session with both corners (flow/global_route_hold.tcl), which rewrites
+# 5_1_grt.odb.
 GRT_CORNERS ?= slow
 
 grt: cts
 	$(ORFS) NUM_CORES=$(GRT_CORES) CORNERS="$(GRT_CORNERS)" grt
+	$(ORFS) NUM_CORES=$(GRT_CORES) run RUN_SCRIPT=$(CURDIR)/flow/global_route_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 
 route: grt
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
