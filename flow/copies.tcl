@@ -154,24 +154,32 @@ proc spread_copies {block rows minimum_um} {
         set width [[[lindex $ordered 0] getMaster] getWidth]
         set group [[lindex $ordered 0] getGroup]
         # A centre row cut by a macro's halo is shifted by up to three rows,
-        # so that copies in a narrow channel can still sit side by side.
+        # so that copies in a narrow channel can still sit side by side. A
+        # centre at the edge of a region or a macro moves along its row too
+        # (run 27: three copies in the west strip against a band's edge).
         set chosen ""
-        foreach shift {0 1 -1 2 -2 3 -3} {
-            set row_y [expr {$centre_y + $shift * $row_height}]
-            foreach pattern $patterns {
-                set fits 1
-                foreach {dx dy} $pattern {
-                    if {![open_spot $block [expr {$centre_x + $dx}] [expr {$row_y + $dy}] $width $group]} {
-                        set fits 0
+        foreach step_x [list 0 [expr {-$across}] $across [expr {-2 * $across}] [expr {2 * $across}]] {
+            foreach shift {0 1 -1 2 -2 3 -3} {
+                set row_y [expr {$centre_y + $shift * $row_height}]
+                foreach pattern $patterns {
+                    set fits 1
+                    foreach {dx dy} $pattern {
+                        if {![open_spot $block [expr {$centre_x + $step_x + $dx}] [expr {$row_y + $dy}] $width $group]} {
+                            set fits 0
+                            break
+                        }
+                    }
+                    if {$fits} {
+                        set chosen $pattern
                         break
                     }
                 }
-                if {$fits} {
-                    set chosen $pattern
+                if {$chosen ne ""} {
                     break
                 }
             }
             if {$chosen ne ""} {
+                set centre_x [expr {$centre_x + $step_x}]
                 break
             }
         }

@@ -103,34 +103,6 @@ utl::info FLW 933 [format "region single_rx_fifo: (%.2f, %.2f) to (%.2f, %.2f) u
     [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
     [llength $rx_fifo_cells] $rx_fifo_area [expr {100.0 * $rx_fifo_area / (double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu)}]]
 
-# tx_fifo as one group (variant)
-if {[info exists ::env(TX_FIFO_REGION)] && $::env(TX_FIFO_REGION) eq "south"} {
-    set tx_fifo_cells {}
-    set tx_fifo_area 0.0
-    foreach inst [$block getInsts] {
-        if {[string match "u_core/u_tx_fifo/*" [$inst getName]] && [[$inst getMaster] isCore]} {
-            lappend tx_fifo_cells $inst
-            set master [$inst getMaster]
-            set tx_fifo_area [expr {$tx_fifo_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-        }
-    }
-    set x1 [$core xMax]
-    set y0 [expr {[$core yMin] + [microns $::env(SOUTH_STRIP_HEIGHT)] / $row_height * $row_height}]
-    set y1 [expr {$bank_top(3) / $row_height * $row_height}]
-    set width [expr {$tx_fifo_area / $::env(REGION_DENSITY) / (double($y1 - $y0) / $dbu)}]
-    set x0 [expr {$x1 - round($width * $dbu) / $site_width * $site_width}]
-    set region [odb::dbRegion_create $block single_tx_fifo]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-    set group [odb::dbGroup_create $region single_tx_fifo]
-    foreach inst $tx_fifo_cells {
-        $group addInst $inst
-    }
-    utl::info FLW 935 [format "region single_tx_fifo: (%.2f, %.2f) to (%.2f, %.2f) um, %d cells, %.0f um2 of cells" \
-        [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
-        [llength $tx_fifo_cells] $tx_fifo_area]
-}
-
 set spines [dict create \
     south [list $bank_top(3) $bank_bottom(2) $column_west [$core xMax]] \
     north [list $bank_top(1) $bank_bottom(0) $column_west $column_east]]
