@@ -231,6 +231,10 @@ own-final:
 		SIGNOFF_OUT=$(SIGNOFF_OUT) tests/own_checks.sh final || status=1; \
 	sim/netlist_sim.sh reset_outputs $(FINAL)/6_final.v $(SIM)/reset_outputs || status=1; \
 	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist || status=1; \
+	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist_coupling \
+		+fault=coupling +fault_macro=3 +fault_row=300 +fault_aggressor=20 +fault_bit=11 || status=1; \
+	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist_stuck \
+		+fault=stuck +fault_macro=6 +fault_row=5 +fault_bit=33 +fault_value=0 || status=1; \
 	sim/netlist_sim.sh read_latency $(FINAL)/6_final.v $(SIM)/read_latency || status=1; \
 	SCAN_ODB=$(FINAL)/6_final.odb SCAN_OUT=$(SIM)/scan openroad -no_init -no_splash -exit sim/scan_chains.tcl || status=1; \
 	sim/netlist_sim.sh scan_shift $(FINAL)/6_final.v $(SIM)/scan +chains=$(SIM)/scan/scan_lengths.txt || status=1; \

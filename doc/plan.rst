@@ -493,6 +493,24 @@ to routing. Global route also gets more of each layer than placement
 assumes (adjustments of 0.4, 0.25, 0.1 and 0.1 on Metal2 to Metal5, against
 0.65, 0.5, 0.15 and 0.15).
 
+Single logic
+~~~~~~~~~~~~
+
+The single units have no bands and go wherever global placement puts
+them, except ``rx_fifo``. Left free, its 5,000 cells spread over 1,200 um
+of the south spine's top, so its head select (the voted read pointer
+into 680 mux inputs) and its gated entry clocks ran far, and run 22 missed
+setup there by 2.50 ns. It now has an exclusive region of its own
+(``single_rx_fifo``), sized at the band density of 0.5 and placed east of
+the channel beside rows B and C, above the queue bands and below the
+blocked square (about 537 by 310 um), so that its head register sits over
+the queue bands that read it. The copies of its voted registers are spread
+inside the region like the other single copies. ``link_rx`` follows it
+east, and ``tx_fifo`` settles in the south-east corner by itself, beside
+``link_tx``. A region for ``tx_fifo`` there (variant r26) made global
+route overflow, and a region for ``rx_fifo`` at the spine's west end
+would have taken 13% of every south band's width.
+
 Copy separation
 ~~~~~~~~~~~~~~~
 
@@ -548,6 +566,23 @@ gated entries. TX_CLK leaves through an inverter that the tree builder
 places as one of RX_CLK's sinks and an output pad of the same type as
 ``TX_DATA``, so the forwarded clock follows the registers that launch the
 transmit data.
+
+Timing repair
+-------------
+
+The flow repairs at the slow corner after placement, after the tree and
+after global routing, where the repairs see the global route's own
+parasitics. The repair after global routing runs with the slow corner
+alone, because with both corners in one session the forwarded ``TX_CLK``
+takes the other corner's latency. Hold at the
+fast corner is then repaired in a session of its own with both corners
+loaded and the transmit outputs left out (``flow/global_route_hold.tcl``),
+so that the hold buffers keep setup at slow. The repairs keep 0.2 ns of
+setup and 0.1 ns of hold in hand, and 20% below the slew and capacitance
+limits. The SRAMs' cell delays are derated by another 6.2% in the flow's
+constraints, so that the read capture, which must keep 0.5 ns at
+sign-off, is repaired to about 0.6 ns. What is left after routing goes to
+the timing ECO (``flow/eco.tcl``) on sign-off's extraction.
 
 Seal ring and fill
 ------------------
