@@ -79,13 +79,14 @@ set_false_path -hold -from [get_clocks SCK] -to [get_clocks {CLK RX_CLK}]
 # The receive inputs also reach the SCD pins of the chains' first flops.
 # SCD is selected only while SCAN_EN and TEST_MODE are both high, so with
 # TEST_MODE held low these paths carry nothing in func and bist, and shift
-# times them against CLK. Under the crossing bound they read 0.40 ns short
-# in run 22 (RX_DATA[10] into a decoder's chain head), behind the delay that
-# hold repair in shift puts on them. Their setup is false here. Before scan
-# replacement there are no SCD pins.
+# times them against CLK. Under the one-period crossing bound they read
+# 0.40 ns short in run 22 (RX_DATA[10] into a decoder's chain head), behind
+# the delay that hold repair in shift puts on them. They keep a bound, as
+# every crossing must, of two core periods. Before scan replacement there
+# are no SCD pins.
 set scan_data_pins [get_pins -quiet -hierarchical */SCD]
 if {[llength $scan_data_pins]} {
-    set_false_path -setup -from $receive_inputs -to $scan_data_pins
+    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $receive_inputs -to $scan_data_pins
 }
 
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound
