@@ -71,18 +71,27 @@ final: route
 # flow's final database. The extraction run's verdict also counts the
 # pending rows, so the ECO goes on once the parasitics exist. The result is
 # a flow variant of its own, whose final report and GDS the flow writes as
-# usual.
+# usual. ECO_SOURCE=VARIANT takes another variant's final database as it
+# stands, with the parasitics in ECO_SPEF_DIR, and builds nothing before
+# it. The ECO runs at a thread count of its own, so that it repeats.
 ECO_RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/eco
+ECO_LOGS := $(BUILD)/flow/logs/ihp-sg13g2/delgany/eco
 PRE_ECO := $(BUILD)/signoff/pre_eco
+ECO_SOURCE ?= base
+ECO_SPEF_DIR ?= $(PRE_ECO)/parasitics
+ECO_CORES ?= 4
+ECO_INPUT := $(BUILD)/flow/results/ihp-sg13g2/delgany/$(ECO_SOURCE)
 
-eco: final
+eco: $(if $(filter base,$(ECO_SOURCE)),final)
+ifeq ($(ECO_SOURCE),base)
 	signoff run $(CONFIG) -D stage=base --only parasitics --out $(PRE_ECO) || test -f $(PRE_ECO)/parasitics/slow_1p08V_125C.spef
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(ECO_RESULTS)/
-	ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_DIR=$(PRE_ECO)/parasitics ECO_OUT=$(ECO_RESULTS) \
+endif
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	cp $(ECO_INPUT)/1_2_yosys.v $(ECO_INPUT)/1_synth.sdc $(ECO_RESULTS)/
+	ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_RESULTS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_CONSTRAINTS=$(CURDIR)/constraints/flow.sdc \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/eco.tcl
+	openroad -no_init -no_splash -threads $(ECO_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # The final GDS with the seal ring and density fill added, in a folder named

@@ -8,8 +8,9 @@
 # extracted parasitics alone: run 16's first ECO fell back to wire-load
 # models and inserted no buffer in setup repair), at the slow corner for
 # setup and at slow and fast for hold. Repairs move and add cells, and only
-# the nets whose pins changed are routed again. Writes 6_1_fill.odb and .sdc
-# for the flow's final report and GDS.
+# the nets whose pins changed, and the nets that cross a gcell where global
+# route overflows, are routed again. Writes 6_1_fill.odb and .sdc for the
+# flow's final report and GDS.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir checks.tcl]
@@ -252,23 +253,180 @@ utl::info FLW 993 "$changed nets routed again"
 #
 # The resizer cannot rebuffer from the router's incremental state of a
 # database read from disk (RSZ-0074), so the repair estimates new nets from
-# their placement, and global route then runs whole. Detailed routing keeps
-# the wires that are left and routes only the nets without them, so the
-# guides matter only for those. The router still refuses any guide that
-# global route left congested (DRT-0352): run 19's two ECOs stopped there
-# with about 380 overflowed gcells, and run 21's second with 45. So global
-# route here keeps less capacity back than the flow's (Metal2 0.35, Metal3
-# 0.2, Metal4 and Metal5 0.1 in flow/global_route_pre.tcl): the reserve is
-# for the detailed router's room around the guides, and all but the
-# rerouted nets keep their wires. It may still end with overflow
-# (-allow_congestion), and then the router stops with DRT-0352.
+# their placement, and global route then runs whole. It routes only the nets
+# without wires and counts every kept wire as an obstruction over its whole
+# gcell, and detailed routing keeps those wires and routes the rest. The
+# router refuses any guide that global route left congested (DRT-0352).
+# Global route here keeps less capacity back than the flow's (Metal2 0.35,
+# Metal3 0.2, Metal4 and Metal5 0.1 in flow/global_route_pre.tcl): the
+# reserve is for the detailed router's room around the guides.
 source [file join $flow_dir routing_layers.tcl]
 foreach {layer adjustment} {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 # Pin access first, as in the flow's global route
 pin_access
-global_route -congestion_iterations 50 -allow_congestion -congestion_report_file [file join $::env(ECO_OUT) eco_congestion.rpt]
+
+# Global route until no gcell overflows
+#
+# As the global router counts them, the kept wires take every track of
+# Metal2 to Metal5 in a few gcells of rx_fifo and tx_fifo, so a changed net
+# that must pass or leave there overflows (capacity 0 at a changed net's
+# pin on run 21 and run 22), whatever the adjustments. The detailed router
+# would find room there, but refuses the guides. After an overflowed round
+# the wires of every signal net that crosses those gcells or their
+# neighbours are taken out, and global route runs again with those nets.
+
+# Overflowed gcells of a global-route congestion report, as boxes in
+# database units
+proc overflowed_gcells {report} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set boxes {}
+    set pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        lappend boxes [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+                           [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    }
+    if {[llength $boxes] != [regexp -all {violation type:} $text]} {
+        utl::error FLW 932 "unparsed entries in $report"
+    }
+    return $boxes
+}
+
+proc boxes_overlap {box x0 y0 x1 y1} {
+    lassign $box bx0 by0 bx1 by1
+    return [expr {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1}]
+}
+
+# Clock nets keep their wires, so that the tree's skew stays as extracted
+# by sign-off
+proc is_clock_net {net} {
+    if {[string match clknet_* [$net getName]]} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[string match *CLK [[$iterm getMTerm] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Whether a segment or via of the wire lies in one of the boxes
+proc wire_crosses {wire boxes} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    set crosses 0
+    while {!$crosses} {
+        set opcode [$decoder next]
+        if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$opcode == $::odb::dbWireDecoder_POINT || $opcode == $::odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {$previous eq ""} {
+                set previous [list $x $y]
+            }
+            lassign $previous px py
+            set x0 [expr {min($x, $px)}]
+            set x1 [expr {max($x, $px)}]
+            set y0 [expr {min($y, $py)}]
+            set y1 [expr {max($y, $py)}]
+            foreach box $boxes {
+                if {[boxes_overlap $box $x0 $y0 $x1 $y1]} {
+                    set crosses 1
+                    break
+                }
+            }
+            set previous [list $x $y]
+        } elseif {$opcode == $::odb::dbWireDecoder_PATH || $opcode == $::odb::dbWireDecoder_JUNCTION
+                  || $opcode == $::odb::dbWireDecoder_SHORT || $opcode == $::odb::dbWireDecoder_VWIRE} {
+            set previous {}
+        }
+    }
+    $decoder -delete
+    return $crosses
+}
+
+# Takes out the wires of every signal net that crosses one of the gcells,
+# widened by margin on each side, and returns their number. Only nets whose
+# pins' box comes within 50 um of a gcell are decoded.
+proc reroute_across {block gcells margin} {
+    set dbu [$block getDbUnitsPerMicron]
+    set reach [expr {round(50.0 * $dbu)}]
+    set windows {}
+    set reached {}
+    foreach box $gcells {
+        lassign $box x0 y0 x1 y1
+        lappend windows [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] \
+                             [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+        lappend reached [list [expr {$x0 - $margin - $reach}] [expr {$y0 - $margin - $reach}] \
+                             [expr {$x1 + $margin + $reach}] [expr {$y1 + $margin + $reach}]]
+    }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_clock_net $net]} {
+            continue
+        }
+        set iterms [$net getITerms]
+        if {![llength $iterms]} {
+            continue
+        }
+        set box [[lindex $iterms 0] getBBox]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        foreach iterm $iterms {
+            set box [$iterm getBBox]
+            set x0 [expr {min($x0, [$box xMin])}]
+            set y0 [expr {min($y0, [$box yMin])}]
+            set x1 [expr {max($x1, [$box xMax])}]
+            set y1 [expr {max($y1, [$box yMax])}]
+        }
+        set near 0
+        foreach window $reached {
+            if {[boxes_overlap $window $x0 $y0 $x1 $y1]} {
+                set near 1
+                break
+            }
+        }
+        if {$near && [wire_crosses [$net getWire] $windows]} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    return $rerouted
+}
+
+# Rounds, with a window two gcells wider each time. A round's report lists
+# every gcell overflowed so far, since the router's markers stay in the
+# block.
+set grid [$block getGCellGrid]
+set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set report [file join $::env(ECO_OUT) eco_congestion.rpt]
+for {set round 1} {1} {incr round} {
+    file delete $report
+    if {![catch {global_route -congestion_iterations 50 -congestion_report_file $report} message]} {
+        break
+    }
+    if {![file exists $report]} {
+        utl::error FLW 933 "global route stopped without congestion report: $message"
+    }
+    file copy -force $report [file join $::env(ECO_OUT) eco_congestion_$round.rpt]
+    if {$round == 4} {
+        utl::error FLW 934 "global route still overflows after $round rounds: $message"
+    }
+    set gcells [overflowed_gcells $report]
+    set rerouted [reroute_across $block $gcells [expr {2 * $round * $gcell}]]
+    utl::info FLW 935 "global route round $round: [llength $gcells] gcells overflowed, $rerouted crossing nets routed again"
+}
+file delete $report
+utl::info FLW 936 "global route without overflow in round $round"
 
 # Antennas on the global route first, as the flow repairs them: run 16's
 # ECO left 166 for the rounds after detailed routing, each of which took a
