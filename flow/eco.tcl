@@ -433,6 +433,11 @@ utl::info FLW 936 "global route without overflow in round $round"
 # whole incremental detailed route.
 repair_antennas -iterations 5
 check_placement -verbose
+
+# On run 22 the router takes every guide, and then stops in its first pass
+# with DRT-1231 (a pin without access point) on pins to which pin_access
+# alone gives an access point, two of them on unchanged cells. Running it
+# again in the same session carries the stopped run's violations over.
 detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
 
 # Antennas of the routed nets, as the flow repairs them after routing, in
