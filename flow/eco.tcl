@@ -272,10 +272,10 @@ pin_access
 # As the global router counts them, the kept wires take every track of
 # Metal2 to Metal5 in a few gcells of rx_fifo and tx_fifo, so a changed net
 # that must pass or leave there overflows (capacity 0 at a changed net's
-# pin on run 21 and run 22), whatever the adjustments. The detailed router
-# would find room there, but refuses the guides. After an overflowed round
-# the wires of every signal net that crosses those gcells or their
-# neighbours are taken out, and global route runs again with those nets.
+# pin on run 21 and run 22), whatever the adjustments, and the detailed
+# router refuses such guides. After an overflowed round the wires of every
+# signal net that crosses those gcells or their neighbours are taken out,
+# and global route runs again with those nets.
 
 # Overflowed gcells of a global-route congestion report, as boxes in
 # database units
