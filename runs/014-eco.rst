@@ -150,9 +150,10 @@ has only the ECO's own estimate:
      - no violation (flow)
      - stopped with DRT-1231
 
-Note that the estimate is not sign-off's: at the start the session read
--4.57 ns of setup on sign-off's extraction, where the placement estimate
-read -1.17 ns, so setup repair saw much less than sign-off's miss.
+Note that the estimate is not sign-off's. The session read -4.57 ns of
+setup on sign-off's extraction (flow constraints, both corners loaded),
+and setup repair, on the placement estimate, started from -1.17 ns, so it
+saw much less than sign-off's miss.
 
 Wall times with 4 threads, on a machine shared with other runs: the
 repairs and legalization 4 to 5 minutes, pin access 6 to 7 minutes, each
