@@ -428,16 +428,14 @@ for {set round 1} {1} {incr round} {
 file delete $report
 utl::info FLW 936 "global route without overflow in round $round"
 
-# Antennas on the global route first, as the flow repairs them: run 16's
-# ECO left 166 for the rounds after detailed routing, each of which took a
-# whole incremental detailed route.
-repair_antennas -iterations 5
+# Antennas are repaired after detailed routing only. With the flow's
+# repair on the global route first (repair_antennas -iterations 5, 30 and
+# 42 diodes on run 22), the router stopped in its first pass with DRT-1231
+# (a pin without access point) on pins to which pin_access alone gives an
+# access point, two of them on unchanged cells; without it, the first pass
+# ended without that error. Running the router again in the same session
+# after DRT-1231 carries the stopped run's violations over.
 check_placement -verbose
-
-# On run 22 the router takes every guide, and then stops in its first pass
-# with DRT-1231 (a pin without access point) on pins to which pin_access
-# alone gives an access point, two of them on unchanged cells. Running it
-# again in the same session carries the stopped run's violations over.
 detailed_route -output_drc [file join $::env(ECO_OUT) eco_route_drc.rpt] -verbose 1
 
 # Antennas of the routed nets, as the flow repairs them after routing, in

@@ -4,8 +4,9 @@
 The timing ECO (flow/eco.tcl, ``make eco``) repairs the routed chip on
 sign-off's own extraction, legalizes the new and resized cells, and routes
 again only the nets that changed. On run 21 it never got past global
-route (runs/013). On run 22 it now passes global route and the detailed
-router takes every guide, but the router then stops with DRT-1231, so
+route (runs/013). On run 22 it now passes global route, the detailed
+router takes every guide, and with the antenna repair moved after
+routing its first pass runs through; it has not been run to the end, so
 there is still no ECO database. Run 22's final database and extraction
 (build/signoff/r22_timing) were taken as they stood:
 
@@ -118,8 +119,15 @@ access point, and so it does for all 1,015 signal pins of the new, moved
 and resized cells. Two of the four cells (_428_ and state_q[276]) were
 not changed at all. The router's own pin access runs after the antenna
 repair on the global route, which inserted and legalized 30 diodes in
-try 1 and 42 in try 4, so whether those diodes take the pins' access is
-the next thing to check.
+try 1 and 42 in try 4. Try 5 left that repair out (the antenna rounds
+after detailed routing stay): the first pass ran through in 10 min 31 s
+without DRT-1231 and ended with 18,097 violations (mostly shorts, 6,119
+on Metal5 and 3,372 on Metal3), against 62,166 in the flow's own first
+pass. The script now repairs antennas after detailed routing only. Try 5
+ran this script from a copy outside the repository (it differs by one
+log line), and it
+was stopped in the router's second pass at the end of the session, so
+whether the router converges is not known.
 
 There is therefore no ECO database of run 22 yet, and the flow's final
 report, GDS and sign-off were not run on one. The before-and-after table
@@ -148,7 +156,8 @@ has only the ECO's own estimate:
      - 4 gcells overflowed, then none in round 2
    * - detailed route
      - no violation (flow)
-     - stopped with DRT-1231
+     - DRT-1231 (tries 1 to 4); 18,097 violations after the first pass,
+       not run further (try 5)
 
 Note that the estimate is not sign-off's. The session read -4.57 ns of
 setup on sign-off's extraction (flow constraints, both corners loaded),
@@ -174,5 +183,5 @@ What failed or was not checked
   100 um). This undoes part of the repair and is not solved.
 - The hold repair inserted nothing on the placement estimate.
 - Whether the ECO repeats exactly was seen only up to global route (the
-  same figures in tries 1 and 2).
+  same figures in tries 1, 2 and 5).
 - No ECO database, so no final report, GDS or sign-off run.
