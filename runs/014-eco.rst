@@ -125,9 +125,8 @@ without DRT-1231 and ended with 18,097 violations (mostly shorts, 6,119
 on Metal5 and 3,372 on Metal3), against 62,166 in the flow's own first
 pass. The script now repairs antennas after detailed routing only. Try 5
 ran this script from a copy outside the repository (it differs by one
-log line), and it
-was stopped in the router's second pass at the end of the session, so
-whether the router converges is not known.
+log line), and it was stopped in the router's second pass at the end of
+the session, so whether the router converges is not known.
 
 There is therefore no ECO database of run 22 yet, and the flow's final
 report, GDS and sign-off were not run on one. The before-and-after table
