@@ -125,7 +125,8 @@ without DRT-1231 and ended with 18,097 violations (mostly shorts, 6,119
 on Metal5 and 3,372 on Metal3), against 62,166 in the flow's own first
 pass. The script now repairs antennas after detailed routing only. Try 5
 ran this script from a copy outside the repository (it differs by one
-log line), and it was stopped in the router's second pass at the end of
+log line). The next passes left 2,128 violations (6 min 27 s) and 1,831
+(3 min 30 s), and the run was stopped in the fourth pass at the end of
 the session, so whether the router converges is not known.
 
 There is therefore no ECO database of run 22 yet, and the flow's final
@@ -155,8 +156,8 @@ has only the ECO's own estimate:
      - 4 gcells overflowed, then none in round 2
    * - detailed route
      - no violation (flow)
-     - DRT-1231 (tries 1 to 4); 18,097 violations after the first pass,
-       not run further (try 5)
+     - DRT-1231 (tries 1 to 4); 18,097, 2,128 and 1,831 violations after
+       the first three passes, then stopped (try 5)
 
 Note that the estimate is not sign-off's. The session read -4.57 ns of
 setup on sign-off's extraction (flow constraints, both corners loaded),
