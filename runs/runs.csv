@@ -33,3 +33,10 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 32,013,global route,-0.12,-0.1,-0.55,0,,,variant r23 (balanced reset trees; the port registers' hold first; 20% slew and capacitance margin): no overflow after 17 iterations; 9.95 m; same estimate (hold -0.80 ns at fast); not sign-off
 33,013,global route,-0.35,-0.7,-0.63,0,,,run 22 (RTL of commit 373223d; flow of commit cd5929f with 26 um pad straps): no overflow after 18 iterations; 9.87 m; same estimate (hold -0.92 ns at fast); not sign-off
 34,013,detailed route,-2.50,-16.8,-0.62,0,,1355874,run 22: sign-off's timing and layout groups on the flow's final database without an ECO (setup and hold at slow); recovery and the receive inputs pass; 84 nets detoured over twice their box; drc and lvs not run
+35,015,placement,,,,,,,variant r25 (rx_fifo region west of the rowless channel beside rows B and C): legalization failed (DPL-0017)
+36,015,global placement,,,,,,,variant r26 (rx_fifo region at the south spine's west end): timing-driven global placement crashed (RSZ-2008)
+37,015,global route,0.007,0.0,-0.48,0,,,variant r25 (rx_fifo region east of the channel; repair on global-route parasitics at slow): no overflow; slack from a single-corner func session on the global route's parasitics (estimate; hold +0.047 ns at slow)
+38,015,global route,-0.29,,-0.12,0,,,variant r25h (r25 and the hold session at fast with both corners): same estimate (hold +0.28 ns at slow); a session with the fast corner alone broke setup to -0.77 ns
+39,015,global route,,,,,,,variant r26 (r25 with a tx_fifo region in the south-east corner): incremental global route after the repair failed (GRT-0232); stopped
+40,015,global route,0.039,0.0,0.041,0,,,run 27 (RTL of commit 373223d; flow of commit 15e4a9c with placement and tree from before 1c02481): no overflow; same estimate (hold +0.317 ns at slow)
+41,015,detailed route,-0.275,-3.76,0.044,0,0,1360700,run 27: sign-off's timing and layout groups on the flow's final database without an ECO (setup at slow; hold worst over modes and corners); 26 nets detoured over twice their box; antenna passes; drc and lvs not run

@@ -12,45 +12,46 @@ L-shaped core.
 
 <img src="doc/images/routed.png" width="360" alt="routed layout"> <img src="doc/images/congestion.png" width="360" alt="congestion map">
 
-The pictures are run 21 after detailed routing (RTL of commit 373223d,
-flow of commit 1e6dd05, the flow's own final database before any ECO;
-`make pictures`): on the left the three copies' bands in red, blue and
-green, three triples in the south spine and one in the north spine, the
-single logic in brown, and the blocked north-east square kept free for
-the next revision; on the right the congestion map of the flow's final
-report.
+The pictures are run 27 after detailed routing (RTL of commit 373223d,
+flow of commit 15e4a9c, the flow's own final database before any ECO;
+`make pictures PICTURE_RUN=r27`): on the left the three copies' bands in
+red, blue and green, three triples in the south spine and one in the north
+spine, the single logic in brown with rx_fifo's block under the blocked
+north-east square, and the square kept free for the next revision; on the
+right the congestion map of the flow's final report.
 
-**Status: not signed off.** Run 21 is routed, and the whole sign-off run (`signoff run -D stage=base --record`,
-build/signoff/r21, 3 h 5 min) reached its verdict on it: SIGNOFF FAIL,
-whose only failure not on the pending list was the record item, because
-the pending row for the then missing runs/signoff.csv stayed while the
-run wrote that file (the row is gone, runs/signoff.csv is committed, and
-a run of size, placement and record on the same database passes record).
-DRC finds one marker, a pad strap 0.02 um over the slit limit, fixed in
-the flow since.
-Placement, macros, grid, antenna, power (110.1 mW), IR, parasitics,
-corners, the SDC checks, LVS, the logic group, gatesim and the function
-group pass; timing, clocks and electrical stay open, and the top-layer
-item of routing is a `tool:` row. Setup misses by 1.04 ns at slow on 61
-endpoints (run 19: 4.12 ns on 242), recovery by 0.18 ns and hold by
-1.01 ns at slow on the receive inputs. No BIST path misses any more, and
-no miss left calls for an RTL change, so RTL freeze is declared at
-commit 373223d (below). The project's own checks pass on run 21 (SRAM
-paths +0.508 ns, supply with the check of commit 367d237, floorplan,
-signal layers, TopMetal2, the netlist simulations and the upsets).
+**Status: not signed off.** Run 27 is routed with no violation. On
+sign-off's timing and layout groups (`signoff run -D stage=r27 --only
+...`, build/signoff/r27_timing, runs/015) hold, recovery and removal pass
+in every mode and corner, and so do port skew, placement, antenna, grid,
+parasitics, corners, macros and the SDC checks. Open are setup at slow,
+-0.275 ns on 36 of 14,483 endpoints (the north decoders into tx_fifo),
+clock slew at typ on 2 pins (204 ps against 150), 9 macro pins over the
+slew limit and 2 over capacitance, and the top-layer item of routing, a
+`tool:` row. Run 21 missed setup by 1.04 ns and hold by 1.01 ns. What
+closed most of it is rx_fifo in a region of its own, and repair on the
+global route's parasitics, at slow and then for hold at fast (runs/015).
+Run 27's drc, lvs, logic and function groups have not run. The last
+whole sign-off run is run 21's (build/signoff/r21, runs/013): LVS, the
+logic group, gatesim and the function group passed there, and DRC found
+one marker, a pad strap 0.02 um over the slit limit, fixed in the flow
+since (commit 90fe791) and not yet proven by a drc run.
 
-The flow has since gained balanced reset trees, a hold repair of the
-receive inputs on their own branch and 20% slew and capacitance margins
-(commit cd5929f). On run 22, which has them (sign-off's timing and layout
-groups only, runs/013), recovery and the receive inputs' hold pass and
-the macro pins' slew drops from 77 pins to 20, but rx_fifo's head select
-misses by 2.50 ns and its entries miss hold by up to 0.70 ns: placing
-rx_fifo together is the next work. The timing ECO still cannot route its
-repairs, so `make signoff STAGE=base` signs off the flow's own database.
+The timing ECO (`make eco`) now gets through global route by rerouting the
+kept wires across overflowed gcells (runs/014), and the detailed router
+takes every guide. On run 27 (`make eco ECO_SOURCE=r27
+ECO_SPEF_DIR=build/signoff/r27_timing/parasitics ECO_CORES=8`) it
+repaired to +0.02 ns setup and +0.08 ns hold in its own estimate and
+routed 446 nets again; its detailed routing had not ended when this was
+written, so no figure here comes from an ECO and the default `make
+signoff` (STAGE=eco) has not run.
 
 ## Targets and results
 
-Each row names its run. Run 21's rows come from the whole sign-off run
+Each row names its run. Run 27's rows come from sign-off's timing and layout
+groups on the flow's own final database of run 27, before any ECO
+(build/signoff/r27_timing, runs/015), and the project's own checks on it.
+Run 21's rows come from
 on the flow's own final database of run 21, before any ECO
 (build/signoff/r21, runs/013), and the project's own checks on it. Run 21
 is the RTL of commit 373223d with the flow of commit 1e6dd05; run 19 is
@@ -66,22 +67,23 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` |
 | testbench | every run passes | 17 of 17 items | sign-off `bench`, run 21 (RTL of commit 373223d) |
 | coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d in the whole run | sign-off `coverage`, run 21; CI runs it |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 75% (15 of 20) on run 21 (RTL of commit 373223d) | sign-off `mutants`, run 21 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 90% (18 of 20) with `bist_fault_tb` as an extra bench (75%, 15 of 20, with `delgany_tb` alone, which is what a release counts), RTL of commit 373223d | sign-off `mutants`, branch of commit 6c6b28e |
+| BIST fail path | the faulty macro's result bit and BIST_PASS low | `bist_fault_tb`: a stuck bit in macro 2 gives BIST_RESULT 0x04FB, in macro 7 0x807F, a coupling fault found only by the last read element in macros 4 and 1 gives 0x10EF and 0x02FD, BIST_PASS low each time, 0x00FF and BIST_PASS high without a fault; the MEN gap around A_BIST_EN checked at every macro; netlist BIST on run 22's final netlist fails exactly macro 3 (0x08F7) and macro 6 (0x40BF) with planted faults | `tb/bist_fault.rst`, `sim/README.rst` |
 | netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 21 |
 | synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated; about 75,000 planned from the first synthesis; 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (passes `size`); the estimate did not count per-bit voting in every copy, and the voters are about 46% of the cells | sign-off `size`, run 21 |
-| starting utilization on the L | 46% | 46.9% on run 21 (L of 3,648,038 um2) | `scripts/check_floorplan.tcl`, run 21 |
-| copy separation | at least 20 um | 20.64 um over all voted registers on run 21's final database | `scripts/check_floorplan.tcl`, run 21 |
+| starting utilization on the L | 46% | 46.9% (L of 3,648,038 um2); 58.7% of the L after the flow on run 27 | `scripts/check_floorplan.tcl`, run 27 |
+| copy separation | at least 20 um | 20.16 um over all voted registers on run 27's final database (20.64 um on run 21) | `scripts/check_floorplan.tcl`, run 27 |
 | scan chain lengths | within 10% | 16 chains of 423 or 424 flops, 127 lockup latches | run 21 |
 | SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.69 to 0.72 ns at slow | run 21 |
-| global route | no overflow | 0 after 15 iterations | run 21 |
-| detailed route and antennas | no violation | 0 routing violations; sign-off antenna passes | run 21 |
-| setup, every mode and corner | no negative slack | -1.04 ns at slow in func and bist, 61 of 14,535 endpoints, TNS -17.7 ns (rx_fifo's head select; open; run 19: -4.12 ns on 242) | sign-off, run 21 |
-| hold and recovery | no negative slack | hold -1.01 ns at slow in func and bist (RX_DATA[7] into link_rx, 21 endpoints), -0.36 ns at typ and -0.38 ns at fast (inside rx_fifo); in shift -0.28, -0.36 and -0.38 ns at slow, typ and fast; recovery -0.18 ns on 7 endpoints; removal passes (open) | sign-off, run 21 |
-| slew, capacitance, fanout | Liberty and SDC limits | 77 pins over the slew limit at slow (bank 1's A_DIN[49], 2.43 ns against 0.60), 7 over capacitance (bank 1's check macro A_DOUT[5], 89 fF against 64), fanout 16 against 8 on the SPI clock tree's root (open) | sign-off, run 21 |
-| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | clock slew up to 999 ps on 107 of 6,910 clock pins (rx_fifo's entry 6 clock leaf, seven pins over a 915 um box); port skew passes (open) | sign-off, run 21 |
+| global route | no overflow | 0 after the repairs on its parasitics | run 27 |
+| detailed route and antennas | no violation | 0 routing violations after two antenna rounds; sign-off antenna passes; 8.11 m, 26 nets over twice their box (84 on run 22) | run 27 |
+| setup, every mode and corner | no negative slack | -0.275 ns at slow in func and bist, 36 of 14,483 endpoints, TNS -3.76 ns (north decoder 2 into tx_fifo's entries; open; run 21: -1.04 ns on 61, run 22: -2.50 ns on 74) | sign-off, run 27 |
+| hold and recovery | no negative slack | pass in func, bist and shift at all three corners (hold +0.044 ns at the worst; run 21: -1.01 ns) | sign-off, run 27 |
+| slew, capacitance, fanout | Liberty and SDC limits | 9 pins over the slew limit at slow (bank 3's A_DIN[50], 0.68 ns against 0.60), 2 over capacitance (bank 1's A_DOUT[43], 70 fF against 64), fanout passes (open; run 21: 77, 7 and 1) | sign-off, run 27 |
+| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | clock slew up to 204 ps on 2 of 6,859 clock pins (copy 2's queue; open; run 21: 999 ps on 107); port skew passes | sign-off, run 27 |
 | top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 21 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 91,167 routed nets on Metal1 to Metal5 and none in the blocked square on run 21 | sign-off and own check, run 21 |
 | static IR drop per rail | at most 3%, fed at the pads | passes at 110.1 mW on the workload | sign-off `power`, `ir`, run 21 |
-| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 21 |
+| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 27 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 21 |
 | DRC | sign-off | run 21's GDS, main and extra rules (11,111 s): one marker, Slt.c.TM2 at (312.19, 1042.99), the west VDD pad strap of 30.02 um, fixed from run 22 on by commit 90fe791 (open); density and every other rule pass; Pad.fR on the kit's bond pads is noted by sign-off and not counted | sign-off `drc` |
 | LVS | sign-off | every item (22) passes on run 21's GDS with seal ring and fill (3,636 s) | sign-off `lvs`, run 21 |
@@ -121,33 +123,28 @@ under Open.
 
 ## Open
 
-- Timing on run 21 without an ECO (signoff/pending): setup -1.04 ns at
-  slow (rx_fifo's head select, copy 1's south decoder into tx_fifo and
-  csr), recovery -0.18 ns (copy 1's scheduler through a string of
-  placement buffers), hold -1.01 ns on the receive inputs and -0.38 ns
-  inside rx_fifo at fast, clock slew at rx_fifo's entry clock leaves, and
-  slew and capacitance at the macros' pins (bank 1's A_DIN and the check
-  macros' A_DOUT). The flow's repairs of commit cd5929f (reset trees, the
-  receive inputs' hold on their own branch, 20% slew and capacitance
-  margins) closed the recovery and the receive inputs on run 22 and took
-  the slew misses to 20 pins, but run 22 misses setup by 2.50 ns on
-  rx_fifo's head select and hold by up to 0.70 ns in rx_fifo, with clock
-  slew of 1,283 ps there (runs/013); its drc and lvs were still running
-  when this was written.
-- `make signoff STAGE=base` runs the same command as the whole run of
-  run 21, but from a clean checkout it rebuilds the flow from synthesis
-  first; that whole sequence has not been run in one go.
-- rx_fifo's cells lie wherever the single logic found room, so its head
-  select and its entries' gated clock leaves (up to 915 um across) reach
-  far; the head select and the entries' hold want rx_fifo placed together.
-- The timing ECO (`make eco`, `flow/eco.tcl`): on run 21 its repairs met
-  setup in its own estimate (+0.03 ns, hold -0.17 ns), but its global
-  route left 7 gcells overflowed (45 with the flow's layer adjustments),
-  5 of them with no free track at all around a pin of a net that the ECO
-  had changed in rx_fifo and tx_fifo, and the detailed router refuses
-  congested guides (DRT-0352). So `make eco` and the default `make
-  signoff` do not run through; `make signoff STAGE=base` signs off the
-  flow's own database, and no figure above comes from an ECO.
+- Timing on run 27 without an ECO (signoff/pending): setup -0.275 ns at
+  slow on 36 endpoints, from north decoder 2 across rows B and C into
+  tx_fifo's entries in the south-east corner, clock slew on 2 pins of copy
+  2's queue, and 9 macro input pins over the slew limit and 2 macro outputs
+  over capacitance, whose wires have no driver near the pin. The issue's
+  fix for the pins (a driver placed beside each macro pin by query) is not
+  written yet; the ECO's repair_design is the one that reaches them now.
+- A whole `make signoff` from a clean checkout in one go has not been run.
+  On this machine it would take about 6.5 h: synthesis 2 min, floorplan
+  3, placement 25, the tree 12, global route and its repairs 15, detailed
+  routing and antennas 90, finish and GDS 14, the ECO, and sign-off about
+  3 h 5 min, of which the drc deck of the extra rules takes 2 h 54 min on
+  one core (run 21). That is over the six hours of a session; the deck is
+  sign-off's own, so the time has to come from the flow.
+- Run 27's drc, lvs, logic and function groups, and the own checks on it,
+  except the floorplan check, have not run.
+- The timing ECO (`make eco`, `flow/eco.tcl`, runs/014): global route now
+  reroutes the kept wires across overflowed gcells until none is left, and
+  the antenna repair comes after detailed routing, which stopped the
+  router's DRT-1231. On run 22 the router ran three passes (18,097, 2,128
+  and 1,831 violations) and was stopped. Its legalization still moves some
+  resized cells far (85 over 100 um on run 22, up to 452 um).
 - DRC: sign-off's drc on run 21's GDS (main and extra rules) counts one
   marker, Slt.c.TM2: the west VDD pad's 30 um strap, joined to a grid
   stripe, was 30.02 um wide, and metal over 30 um needs slits. Commit
@@ -201,11 +198,12 @@ Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 | `make mutants` | the same with coverage and mutants |
 | `make model` | the two Murphi models (outside CI) |
 | `make upsets` | the five upset-injection runs on the RTL (`tb/run_upsets.sh`) |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in build/flow, stage by stage |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in build/flow, stage by stage; `make grt` also runs the hold repair at fast (`flow/global_route_hold.tcl`) |
 | `make eco` | sign-off's extraction of the final database, then the timing ECO (`flow/eco.tcl`) and the flow's final report and GDS of its result |
 | `make gds` | the GDS of the ECO (or, with `STAGE=base`, of the flow's final database) with seal ring and density fill (`scripts/finish_gds.py`) |
 | `make signoff` | `signoff run` on the routed chip, then `make own-final`; `STAGE=base` signs off the flow's own final database (the default, `eco`, needs the ECO, which does not route yet) |
 | `make own-final` | the project's own checks on the routed chip: SRAM paths, supply, TopMetal2, netlist simulations (sim/), upsets; `FINAL=`, `SIM=` and `SIGNOFF_OUT=` pick another run's database and sign-off output |
+| `make views` | the hand-off views in build/views from the routed database and GDS that sign-off judges (`STAGE`): GDS with seal ring and fill, netlists with and without physical cells, SPEF and a Liberty model per corner, SDC per mode, a LEF abstract and the pad list; run 27's took 71 s (`make views STAGE=r27`, 20 views checked) |
 | `make pictures` | the layout picture and the congestion map in doc/images from a run's final database (`PICTURE_RUN`, default base) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -224,7 +222,7 @@ plain folder elsewhere. The test command that CI runs is `bash .ci/run`.
 | `flow/` | ORFS configuration, pad table and hook scripts |
 | `models/` | Murphi models of the link protocol and the queue pipeline |
 | `signoff/` | sign-off configuration, locked limits and open items |
-| `doc/` | plan, interface, unit interfaces, design review, pad list |
+| `doc/` | plan, interface, unit interfaces, design review, integration notes (`integration.rst`), pad list and bond map (`pads.rst`, `pads.csv`, generated by `flow/pad_table.tcl`) |
 | `runs/` | table of runs and records of the runs that decided something; `runs/signoff.csv`, the figures that sign-off's record item holds later runs to, written by `signoff run --record` (run 21) |
 | `scripts/` | the project's own checks on the layout, the GDS finishing, and the routed-length report (`route_detours.py`) |
 | `sim/` | the project's netlist simulations: scan chains and shift, BIST, read latency, outputs after reset |
