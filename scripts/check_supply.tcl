@@ -648,7 +648,7 @@ foreach net_name [dict keys $sources] {
         # Each pad's straps are held to the rail's whole load current, the
         # case of one pad feeding the core alone. That current is the sum
         # over the segments that join cell pins to the rails: 173.1 mA on
-        # VDD of run 21, where sign-off's 109.9 mW make 92 mA at 1.2 V, so
+        # VDD of run 21, where sign-off's 110.1 mW make 92 mA at 1.2 V, so
         # the sum counts some current twice and serves as a bound. The
         # node's own reading is printed too: sign-off feeds each point over
         # a 30 um box, and where that box holds several nodes the nearest
