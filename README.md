@@ -60,10 +60,10 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, commit b43bc17 |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 21's final netlist | `sim/netlist_sim.sh read_latency`, run 21 |
-| BIST, all eight macros | under 12,000 cycles | 5,133 cycles on run 21's final netlist, all eight pass (5,131 in the bench) | `sim/netlist_sim.sh bist`, run 21 |
-| no control output unknown after reset | four-state simulation | passes on run 21's final netlist (1,324 cycles and a read of every register) | `sim/netlist_sim.sh reset_outputs`, run 21 |
-| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 21's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 21 |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 27's final netlist | `sim/netlist_sim.sh read_latency`, run 27 |
+| BIST, all eight macros | under 12,000 cycles, a result per macro | 5,138 cycles on run 27's final netlist, all eight pass; with a planted coupling fault in macro 3 or a stuck bit in macro 6 exactly that macro fails (5,131 cycles in the RTL bench) | `sim/netlist_sim.sh bist`, run 27 |
+| no control output unknown after reset | four-state simulation | passes on run 27's final netlist (1,324 cycles and a read of every register, 40,804 samples) | `sim/netlist_sim.sh reset_outputs`, run 27 |
+| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 27's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 27 |
 | upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` |
 | testbench | every run passes | 17 of 17 items | sign-off `bench`, run 21 (RTL of commit 373223d) |
 | coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d in the whole run | sign-off `coverage`, run 21; CI runs it |
@@ -73,7 +73,7 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated; about 75,000 planned from the first synthesis; 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (passes `size`); the estimate did not count per-bit voting in every copy, and the voters are about 46% of the cells | sign-off `size`, run 21 |
 | starting utilization on the L | 46% | 46.9% (L of 3,648,038 um2); 58.7% of the L after the flow on run 27 | `scripts/check_floorplan.tcl`, run 27 |
 | copy separation | at least 20 um | 20.16 um over all voted registers on run 27's final database (20.64 um on run 21) | `scripts/check_floorplan.tcl`, run 27 |
-| scan chain lengths | within 10% | 16 chains of 423 or 424 flops, 127 lockup latches | run 21 |
+| scan chain lengths | within 10% | 16 chains of 423 or 424 flops | `sim/scan_chains.tcl`, run 27 |
 | SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.69 to 0.72 ns at slow | run 21 |
 | global route | no overflow | 0 after the repairs on its parasitics | run 27 |
 | detailed route and antennas | no violation | 0 routing violations after two antenna rounds; sign-off antenna passes; 8.11 m, 26 nets over twice their box (84 on run 22) | run 27 |
@@ -81,15 +81,15 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | hold and recovery | no negative slack | pass in func, bist and shift at all three corners (hold +0.044 ns at the worst; run 21: -1.01 ns) | sign-off, run 27 |
 | slew, capacitance, fanout | Liberty and SDC limits | 9 pins over the slew limit at slow (bank 3's A_DIN[50], 0.68 ns against 0.60), 2 over capacitance (bank 1's A_DOUT[43], 70 fF against 64), fanout passes (open; run 21: 77, 7 and 1) | sign-off, run 27 |
 | clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | clock slew up to 204 ps on 2 of 6,859 clock pins (copy 2's queue; open; run 21: 999 ps on 107); port skew passes | sign-off, run 27 |
-| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 21 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 91,167 routed nets on Metal1 to Metal5 and none in the blocked square on run 21 | sign-off and own check, run 21 |
-| static IR drop per rail | at most 3%, fed at the pads | passes at 110.1 mW on the workload | sign-off `power`, `ir`, run 21 |
+| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 27 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 93,395 routed nets on Metal1 to Metal5 and none in the blocked square on run 27 | sign-off and own check, run 27 |
+| static IR drop per rail | at most 3%, fed at the pads | passes at 110.9 mW on the workload (run 21: 110.1 mW) | sign-off `power`, `ir`, run 27 (build/signoff/r27_ir) |
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 27 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 21 |
 | DRC | sign-off | run 21's GDS, main and extra rules (11,111 s): one marker, Slt.c.TM2 at (312.19, 1042.99), the west VDD pad strap of 30.02 um, fixed from run 22 on by commit 90fe791 (open); density and every other rule pass; Pad.fR on the kit's bond pads is noted by sign-off and not counted | sign-off `drc` |
 | LVS | sign-off | every item (22) passes on run 21's GDS with seal ring and fill (3,636 s) | sign-off `lvs`, run 21 |
-| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.508 ns, functional address +3.10 ns and write data +2.33 ns, BIST address +4.48 ns and write data +4.52 ns | `scripts/check_sram_paths.tcl`, run 21 |
-| IR drop and current density at the pads | 3%, kit DC limits | 0.62% on VDD and 0.64% on VSS, at most 49.6% of the limit; every pad's straps carry the rail's whole cell current | `scripts/check_supply.tcl` of commit 367d237, run 21 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 21's GDS |
+| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.488 ns at bank 2's data macro in func and bist (open; run 21: +0.508 ns), functional address +2.50 ns and write data +3.17 ns, BIST address +4.37 ns and write data +3.65 ns | `scripts/check_sram_paths.tcl`, run 27 |
+| IR drop and current density at the pads | 3%, kit DC limits | 0.65% on VDD and 0.64% on VSS, at most 45.2% of the limit; every pad's straps carry the rail's whole cell current (160.5 mA on VDD) | `scripts/check_supply.tcl`, run 27 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 27's GDS |
 
 Run 21 ran placement and the tree with 4 threads, global route with 6 and
 detailed routing with 12, which the Makefile pins (PLACE_CORES, GRT_CORES,
@@ -137,8 +137,13 @@ under Open.
   3 h 5 min, of which the drc deck of the extra rules takes 2 h 54 min on
   one core (run 21). That is over the six hours of a session; the deck is
   sign-off's own, so the time has to come from the flow.
-- Run 27's drc, lvs, logic and function groups, and the own checks on it,
-  except the floorplan check, have not run.
+- SRAM read capture on run 27: +0.488 ns at bank 2's data macro, under the
+  0.5 ns that the requirement asks (func and bist; `make own-final` on run
+  27 passes 46 of its 48 own checks and misses these two). The flow's
+  derate aims the read capture at about 0.6 ns, and run 27's global route
+  estimate held it, but routing took 0.11 ns more.
+- Run 27's drc, the logic and function groups and the whole sign-off run
+  have not run on it; its lvs was started in this session.
 - The timing ECO (`make eco`, `flow/eco.tcl`, runs/014): global route now
   reroutes the kept wires across overflowed gcells until none is left, and
   the antenna repair comes after detailed routing, which stopped the
