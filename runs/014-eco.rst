@@ -185,3 +185,74 @@ What failed or was not checked
 - Whether the ECO repeats exactly was seen only up to global route (the
   same figures in tries 1, 2 and 5).
 - No ECO database, so no final report, GDS or sign-off run.
+
+ECO on run 27
+-------------
+
+Run 27 (runs/015) routed with the repairs after global route, so the ECO
+had only a residue to take. It ran with the script of this record's
+commits, merged at commit 4493bed, on run 27's final database and
+sign-off's extraction of it, with 8 threads:
+
+.. code-block:: sh
+
+   make eco ECO_SOURCE=r27 ECO_SPEF_DIR=build/signoff/r27_timing/parasitics ECO_CORES=8
+
+repair_design on the extraction sized 69 cells and added 61 buffers (196
+slew, 11 fanout and 4 capacitance violations in the flow's view), and on
+the placement estimate 18 and 28 more. Setup repair on 77 endpoints added
+4 buffers and sized 20 cells, and hold repair added 3 buffers. Its estimate
+then read +0.02 ns setup and +0.08 ns hold. Legalization freed 1,114
+cells (the rest stayed locked) and moved one by up to 249 um, and the
+copies stayed 20.2 um apart. 446 nets lost their wires. Global route
+overflowed 2 gcells in its first round, took out 482 crossing nets and
+had no overflow in the second. The detailed router went from 8,220
+violations to none, the antenna repair after it found 8 nets, and one
+more routing round left none. The whole target, with the flow's final
+report and GDS, took 56 min; finishing the GDS 5 min more.
+
+Sign-off's timing and layout groups on the ECO's database
+(``-D stage=eco``, build/signoff/eco_timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 27 without ECO
+     - run 27 with ECO
+   * - setup at slow, func and bist
+     - -0.275 ns, 36 endpoints, TNS -3.76 ns
+     - -0.206 ns, 9 endpoints, TNS -0.92 ns (copy 2's scheduler into copy
+       0's south decoder)
+   * - recovery at slow
+     - passes
+     - -0.009 ns on 4 endpoints (core reset synchronizer 0 into rx_fifo's
+       read pointer)
+   * - hold
+     - passes everywhere
+     - -0.047 ns in shift at slow on 1 endpoint (SPI_MOSI into the SPI
+       shift register); passes elsewhere
+   * - slew
+     - 9 pins at slow
+     - 4 pins at slow and 2 at typ and fast (bank 1's A_DIN[45], 0.83 ns
+       against 0.60 at slow, worse than before)
+   * - capacitance
+     - 2 pins
+     - 1 pin (bank 1's A_DOUT[43], 70 fF)
+   * - clock slew at typ
+     - 204 ps on 2 pins
+     - 205 ps on the same 2 pins
+   * - detours
+     - 26 nets over twice their box
+     - 28 nets
+   * - placement, antenna, grid, parasitics, corners, macros, sdc,
+       constrained, exceptions
+     - pass
+     - pass
+
+So the ECO now routes as a make stage, and it took most of the setup
+residue, but it also made one recovery path, one shift hold path and
+bank 1's A_DIN[45] worse. Its repairs work on the placement estimate
+after the first repair_design, so they see neither the routed slew at
+the macro pins nor the recovery and shift paths that legalization and
+rerouting moved. Its drc, lvs and the other groups have not run on it.

@@ -40,3 +40,4 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 39,015,global route,,,,,,,variant r26 (r25 with a tx_fifo region in the south-east corner): incremental global route after the repair failed (GRT-0232); stopped
 40,015,global route,0.039,0.0,0.041,0,,,run 27 (RTL of commit 373223d; flow of commit 15e4a9c with placement and tree from before 1c02481): no overflow; same estimate (hold +0.317 ns at slow)
 41,015,detailed route,-0.275,-3.76,0.044,0,0,1360700,run 27: sign-off's timing and layout groups on the flow's final database without an ECO (setup at slow; hold worst over modes and corners); 26 nets detoured over twice their box; antenna passes; drc and lvs not run
+42,014,eco,-0.206,-0.92,-0.047,0,0,1362600,ECO on run 27 (script of commit 4493bed; 8 threads): sign-off's timing and layout groups; recovery -0.009 ns on 4 endpoints; hold miss in shift only (SPI_MOSI); slew 4 pins at slow and 2 at typ and fast; capacitance 1; drc and lvs not run

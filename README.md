@@ -37,14 +37,16 @@ logic group, gatesim and the function group passed there, and DRC found
 one marker, a pad strap 0.02 um over the slit limit, fixed in the flow
 since (commit 90fe791) and not yet proven by a drc run.
 
-The timing ECO (`make eco`) now gets through global route by rerouting the
-kept wires across overflowed gcells (runs/014), and the detailed router
-takes every guide. On run 27 (`make eco ECO_SOURCE=r27
-ECO_SPEF_DIR=build/signoff/r27_timing/parasitics ECO_CORES=8`) it
-repaired to +0.02 ns setup and +0.08 ns hold in its own estimate and
-routed 446 nets again; its detailed routing had not ended when this was
-written, so no figure here comes from an ECO and the default `make
-signoff` (STAGE=eco) has not run.
+The timing ECO (`make eco`) now routes (runs/014): its global route
+reroutes the kept wires across overflowed gcells until none is left, and
+the antenna repair comes after detailed routing. On run 27 (`make eco
+ECO_SOURCE=r27 ECO_SPEF_DIR=build/signoff/r27_timing/parasitics
+ECO_CORES=8`, 56 min) it routed to no violation, and sign-off's timing
+and layout groups on its database (build/signoff/eco_timing) give setup
+-0.206 ns on 9 endpoints, but also recovery -0.009 ns on 4 endpoints, a
+hold miss of 0.047 ns in shift (SPI_MOSI) and bank 1's A_DIN[45] over the
+slew limit at every corner. So the rows below come from run 27 without
+the ECO. Run 27's LVS passes (22 items, 2,571 s, build/signoff/r27_lvs).
 
 ## Targets and results
 
@@ -86,7 +88,7 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 27 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 21 |
 | DRC | sign-off | run 21's GDS, main and extra rules (11,111 s): one marker, Slt.c.TM2 at (312.19, 1042.99), the west VDD pad strap of 30.02 um, fixed from run 22 on by commit 90fe791 (open); density and every other rule pass; Pad.fR on the kit's bond pads is noted by sign-off and not counted | sign-off `drc` |
-| LVS | sign-off | every item (22) passes on run 21's GDS with seal ring and fill (3,636 s) | sign-off `lvs`, run 21 |
+| LVS | sign-off | every item (22) passes on run 27's GDS with seal ring and fill (2,571 s; run 21: 3,636 s) | sign-off `lvs`, run 27 (build/signoff/r27_lvs) |
 | SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.488 ns at bank 2's data macro in func and bist (open; run 21: +0.508 ns), functional address +2.50 ns and write data +3.17 ns, BIST address +4.37 ns and write data +3.65 ns | `scripts/check_sram_paths.tcl`, run 27 |
 | IR drop and current density at the pads | 3%, kit DC limits | 0.65% on VDD and 0.64% on VSS, at most 45.2% of the limit; every pad's straps carry the rail's whole cell current (160.5 mA on VDD) | `scripts/check_supply.tcl`, run 27 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 27's GDS |
@@ -143,13 +145,14 @@ under Open.
   derate aims the read capture at about 0.6 ns, and run 27's global route
   estimate held it, but routing took 0.11 ns more.
 - Run 27's drc, the logic and function groups and the whole sign-off run
-  have not run on it; its lvs was started in this session.
-- The timing ECO (`make eco`, `flow/eco.tcl`, runs/014): global route now
-  reroutes the kept wires across overflowed gcells until none is left, and
-  the antenna repair comes after detailed routing, which stopped the
-  router's DRT-1231. On run 22 the router ran three passes (18,097, 2,128
-  and 1,831 violations) and was stopped. Its legalization still moves some
-  resized cells far (85 over 100 um on run 22, up to 452 um).
+  have not run on it, nor anything but sign-off's timing and layout groups
+  on the ECO's database.
+- The timing ECO (`make eco`, `flow/eco.tcl`, runs/014) routes, but on
+  run 27 it left recovery (-0.009 ns), one shift hold path (-0.047 ns) and
+  bank 1's A_DIN[45] worse than it found them, since its repairs after
+  the first repair_design work on the placement estimate. Its legalization
+  still moves some resized cells far (up to 249 um on run 27, 452 um on
+  run 22).
 - DRC: sign-off's drc on run 21's GDS (main and extra rules) counts one
   marker, Slt.c.TM2: the west VDD pad's 30 um strap, joined to a grid
   stripe, was 30.02 um wide, and metal over 30 um needs slits. Commit
