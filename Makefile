@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RESULTS := $(BUILD)/flow/results/ihp-sg13g2/delgany/base
 
 .PHONY: all bench mutants upsets model model-faults synth floorplan place-gp place \
-	cts grt route final eco gds early check-floorplan own-checks own-final ci signoff pictures clean
+	cts grt route final eco gds early check-floorplan own-checks own-final own-layout own-sims ci signoff pictures clean
 
 all: gds
 
@@ -223,21 +223,38 @@ own-checks: place
 
 ci: mutants upsets place early check-floorplan own-checks
 
-# Sign-off, then the project's own checks on the routed chip. Every step
-# runs; the target fails if any of them failed.
+# Sign-off and the project's own checks on the routed chip. The netlist
+# simulations, the fault cases and the upsets need nothing from sign-off and
+# run beside it; the layout checks read sign-off's extraction, IR and power,
+# and run after it. Every step runs; the target fails if any of them failed.
 SIM := $(BUILD)/sim
 SIGNOFF_OUT := $(BUILD)/signoff/delgany
+SIGNOFF_JOBS ?= 6
 
 signoff: gds
 	status=0; \
-	signoff run $(CONFIG) -D stage=$(STAGE) --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory own-final || status=1; \
+	mkdir -p $(SIM); \
+	( $(MAKE) --no-print-directory own-sims > $(SIM)/own_sims.log 2>&1; echo $$? > $(SIM)/own_sims.rc ) & \
+	sims=$$!; \
+	signoff run $(CONFIG) -D stage=$(STAGE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-layout || status=1; \
+	wait $$sims; \
+	cat $(SIM)/own_sims.log; \
+	test "$$(cat $(SIM)/own_sims.rc)" = 0 || { echo "FAIL own-sims"; status=1; }; \
 	exit $$status
 
 own-final:
 	status=0; \
+	$(MAKE) --no-print-directory own-layout || status=1; \
+	$(MAKE) --no-print-directory own-sims || status=1; \
+	exit $$status
+
+own-layout:
 	FINAL_ODB=$(FINAL)/6_final.odb FINAL_DEF=$(FINAL)/6_final.def FLOW_GDS=$(FINAL)/6_final.gds FINAL_GDS=$(GDS) \
-		SIGNOFF_OUT=$(SIGNOFF_OUT) tests/own_checks.sh final || status=1; \
+		SIGNOFF_OUT=$(SIGNOFF_OUT) tests/own_checks.sh final
+
+own-sims:
+	status=0; \
 	sim/netlist_sim.sh reset_outputs $(FINAL)/6_final.v $(SIM)/reset_outputs || status=1; \
 	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist || status=1; \
 	sim/netlist_sim.sh bist $(FINAL)/6_final.v $(SIM)/bist_coupling \

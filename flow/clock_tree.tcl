@@ -94,10 +94,13 @@ utl::info FLW 973 [format "CLK register leaves: mean arrival %.3f ns over %d sam
 # Early branch
 #
 # Each bank gate is hung on the tree net whose predicted SRAM clock leads
-# the register leaves by 0.75 ns, the middle of the plan's 0.6 to 0.9 ns.
+# the register leaves by 0.82 ns, inside the plan's 0.6 to 0.9 ns. At
+# 0.75 ns, run 27's read capture came out 0.11 ns under its global-route
+# estimate once routed (+0.488 ns at bank 2's data macro, against the
+# required 0.5); the address and write-data paths keep over 2.5 ns.
 # The prediction is the driver's arrival, 0.3 ns per mm of wire and the
 # gate itself; after each round the error seen at the SRAM pins corrects it.
-set target_lead 0.75
+set target_lead 0.82
 set candidates {}
 dict for {name depth} $tree {
     set net [$block findNet $name]
@@ -290,6 +293,131 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
+
+# Transmit FIFO entry clocks
+#
+# The tree builder hangs the eight transmit FIFO entry gates on a short tree
+# of their own from the clock root, so on run 27 their entries were clocked
+# 0.9 to 1.2 ns before the CLK register leaves at the slow corner (2.37 to
+# 2.59 ns against about 3.5). Every write path into the entries lost that
+# much: the worst path of run 27 (-0.275 ns at sign-off, north decoder 2
+# through the read pipeline into an entry) had 1.42 ns less clock at its
+# end than at its start. The entries' reads are crossings into the link
+# clock, bounded without clock latency (constraints/functional.tcl), so the
+# early clock bought nothing. Each gate's CLK input is moved to the tree net
+# that brings its entry's registers nearest the CLK register leaves, with
+# the same prediction and correction as the bank gates above.
+set entry_gates {}
+foreach inst [$block getInsts] {
+    if {[string match {u_core/u_tx_fifo/g_entry*u_clock_gate/u_cell} [$inst getName]]} {
+        lappend entry_gates [$inst getName]
+    }
+}
+if {[llength $entry_gates] != 8} {
+    utl::error FLW 923 "found [llength $entry_gates] transmit FIFO entry gates, not 8"
+}
+set old_gate_nets {}
+set gate_bias [dict create]
+foreach gate_name $entry_gates {
+    set gate [$block findInst $gate_name]
+    set registers [domain_registers $block [[[$gate findITerm GCLK] getNet] getName]]
+    if {![llength $registers]} {
+        utl::error FLW 924 "no registers behind $gate_name"
+    }
+    dict set gate_registers $gate_name $registers
+    dict set gate_bias $gate_name 0.0
+    lappend old_gate_nets [[[$gate findITerm CLK] getNet] getName]
+}
+for {set round 0} {$round < 4} {incr round} {
+    foreach gate_name $entry_gates {
+        set gate [$block findInst $gate_name]
+        set input [$gate findITerm CLK]
+        set behind [expr {[domain_arrival [dict get $gate_registers $gate_name]] - [clock_arrival $gate_name/CLK]}]
+        set target [expr {$leaf_arrival - $behind}]
+        lassign [$gate getLocation] gate_x gate_y
+        set best ""
+        set best_score ""
+        foreach candidate $candidates {
+            lassign $candidate name x y arrival
+            set distance [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $dbu}]
+            if {$distance > 1500.0 || [llength [[$block findNet $name] getITerms]] > 8} {
+                continue
+            }
+            set predicted [expr {$arrival + 0.0003 * $distance + [dict get $gate_bias $gate_name]}]
+            set score [expr {abs($predicted - $target) + 0.0001 * $distance}]
+            if {$best_score eq "" || $score < $best_score} {
+                set best $name
+                set best_score $score
+                dict set gate_prediction $gate_name $predicted
+            }
+        }
+        if {$best eq ""} {
+            utl::error FLW 925 "no tree net within 1.5 mm of $gate_name"
+        }
+        if {[[$input getNet] getName] ne $best} {
+            $input disconnect
+            $input connect [$block findNet $best]
+        }
+        dict set gate_net $gate_name $best
+    }
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+    set settled 1
+    foreach gate_name $entry_gates {
+        set input_arrival [clock_arrival $gate_name/CLK]
+        set domain [domain_arrival [dict get $gate_registers $gate_name]]
+        set error [expr {$input_arrival - [dict get $gate_prediction $gate_name]}]
+        dict set gate_bias $gate_name [expr {[dict get $gate_bias $gate_name] + $error}]
+        utl::info FLW 926 [format "round %d: %s on %s, its registers at %.3f ns against %.3f at the CLK leaves" \
+            $round $gate_name [dict get $gate_net $gate_name] $domain $leaf_arrival]
+        if {abs($domain - $leaf_arrival) > 0.15} {
+            set settled 0
+        }
+    }
+    if {$settled} {
+        break
+    }
+}
+if {!$settled} {
+    utl::warn FLW 927 "a transmit FIFO entry's registers are over 0.15 ns from the CLK register leaves"
+}
+
+# The short tree that held the gates drives nothing now: its buffers go,
+# from the leaves up.
+set removed 0
+set queue [lsort -unique $old_gate_nets]
+while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set driver [net_driver $net]
+    if {$loads || $driver eq "NULL"} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {![string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set input [$inst findITerm A]
+    set upstream [expr {[$input getNet] eq "NULL" ? "" : [[$input getNet] getName]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$upstream ne ""} {
+        lappend queue $upstream
+    }
+}
+utl::info FLW 928 "$removed clock buffers without loads removed"
+estimate_parasitics -placement
 
 # Timing repair with the tree
 #

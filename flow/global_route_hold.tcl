@@ -1,4 +1,5 @@
-# Hold at the fast corner on the global route's parasitics
+# Hold at the fast corner on the global route's parasitics, and drivers
+# beside the SRAM input pins near their slew limit (macro_pin_drivers.tcl)
 #
 # The flow's global route repairs with the slow corner alone (Makefile,
 # GRT_CORNERS), so hold at fast is repaired here, in a session with both
@@ -12,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] checks.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] route_rc.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 
@@ -20,7 +22,12 @@ set_false_path -to $transmit_outputs
 report_worst_slack -min
 report_worst_slack -max
 
+# The detailed placer is set up first: insert_buffer places each driver
+# through it (it stops with SIGFPE in a session that has not legalized).
 global_route -start_incremental
+clear_blocked_square
+detailed_placement
+source [file join [file dirname [info script]] macro_pin_drivers.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 clear_blocked_square

@@ -38,6 +38,9 @@ foreach {layer adjustment} $adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Wire parasitics of the repairs on the global route, scaled to sign-off
+source [file join [file dirname [info script]] route_rc.tcl]
+
 # The antenna diodes at the SRAMs are placed before the tree
 # (flow/sram_diodes.tcl), so that the repairs after it see their load.
 
