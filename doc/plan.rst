@@ -552,14 +552,24 @@ The tree builder works to the kit's fanout limit of 8 (clusters of 8,
 buffers every 100 um). The SRAMs must be clocked ahead of the register
 leaves so that the read data, whose clock-to-output delay takes most of the
 cycle at the slow corner, is captured in the same cycle with 0.5 ns to
-spare. Before the tree
-is built the four bank clock gates are taken off the CLK net, and
-afterwards each gate is hung on the tree net whose predicted arrival makes
-its macros lead the mean register leaf by 0.75 ns. The prediction is
-corrected once from the arrivals seen at the macro pins. A_CLK and
-A_BIST_CLK of a bank share the gate's output. In run 12 the mean leaf
-arrival is 3.34 ns at the slow corner and the four banks lead by 0.76, 0.73,
-0.63 and 0.82 ns.
+spare. Before the tree is built the four bank clock gates are taken off
+the CLK net, and afterwards each gate is hung on the tree net whose
+predicted arrival makes its macros lead the mean register leaf by 0.82 ns.
+The prediction is corrected from the arrivals seen at the macro pins until
+every bank leads by 0.6 to 0.9 ns. A_CLK and A_BIST_CLK of a bank share the
+gate's output. On run 28 the mean leaf arrival is 3.50 ns at the slow
+corner and the four banks lead by 0.82, 0.87, 0.80 and 0.85 ns (placement
+estimate, ``flow/clock_tree.tcl``).
+
+The tree builder puts the eight ``tx_fifo`` entry gates on a short tree of
+their own from the clock root, which clocked their entries 0.9 to 1.2 ns
+before the register leaves (run 27) and took that much from every write
+into them. Each entry gate is moved, in the same way as the bank gates, to
+the tree net that brings its registers to the leaves; on run 28 they stand
+within 0.13 ns of them (runs/016). The entries' reads are crossings into
+the link clock, bounded without clock latency, so nothing is lost there.
+The test clock muxes of the link and SPI domains are aligned to the leaves
+in the same way.
 
 RX_CLK has its own tree over both links' registers and the receive FIFO's
 gated entries. TX_CLK leaves through an inverter that the tree builder
@@ -572,14 +582,22 @@ Timing repair
 
 The flow repairs at the slow corner after placement, after the tree and
 after global routing, where the repairs see the global route's own
-parasitics. The repair after global routing runs with the slow corner
-alone, because with both corners in one session the forwarded ``TX_CLK``
-takes the other corner's latency. Hold at the
-fast corner is then repaired in a session of its own with both corners
-loaded and the transmit outputs left out (``flow/global_route_hold.tcl``),
-so that the hold buffers keep setup at slow. The repairs keep 0.2 ns of
-setup and 0.1 ns of hold in hand, and 20% below the slew and capacitance
-limits. The SRAMs' cell delays are derated by another 6.2% in the flow's
+parasitics. The placement and global-route estimates are scaled to
+sign-off's extraction (``flow/wire_rc.tcl``, ``flow/route_rc.tcl``): with
+the kit's layer values the global route read the 400 worst endpoints of
+run 27 0.55 ns better than sign-off at the median, so its repair left what
+routing then missed; at 1.2 times R and C the median is -0.05 ns. The
+repair after global routing runs with the slow corner alone, because with
+both corners in one session the forwarded ``TX_CLK`` takes the other
+corner's latency. Hold at the fast corner is then repaired in a session of
+its own with both corners loaded and the transmit outputs left out
+(``flow/global_route_hold.tcl``), so that the hold buffers keep setup at
+slow. That session first gives every SRAM input pin over 0.45 ns of slew
+a buffer just outside the macro at the pin, and every SRAM output over
+51 fF a repeater there (``flow/macro_pin_drivers.tcl``), since the slew
+repair leaves the macros' own pins alone. The repairs keep 0.2 ns of setup
+and 0.1 ns of hold in hand, and 20% below the slew and capacitance limits.
+The SRAMs' cell delays are derated by another 6.2% in the flow's
 constraints, so that the read capture, which must keep 0.5 ns at
 sign-off, is repaired to about 0.6 ns. What is left after routing goes to
 the timing ECO (``flow/eco.tcl``) on sign-off's extraction.

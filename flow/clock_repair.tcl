@@ -123,3 +123,61 @@ proc split_far_clock_sinks {max_um radius_um cell prefix} {
     }
     utl::info FLW 956 "$added buffers for clock sinks over $max_um um from their driver, on $split_nets nets"
 }
+
+# Register clock pins (not the SRAMs', whose lead is set by their gates)
+# whose slew, on the current estimate, is over limit_ns get a buffer of
+# their own, shared by the register clock pins of the same
+# net within radius_um of them (at most eight). Sign-off's clock slew limit
+# is 150 ps at the typical corner, about 0.2 ns at slow; the tree builder and
+# repair_clock_nets keep only the kit's 0.75 ns.
+proc split_slow_clock_sinks {limit_ns radius_um cell prefix} {
+    set sinks [dict create]
+    set seeds [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        dict set nets $name $net
+        dict lappend sinks $name $pin
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit_ns && ![is_antenna_diode $pin]
+                && ![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            dict lappend seeds $name $pin
+        }
+    }
+    set added 0
+    dict for {name seed_pins} $seeds {
+        set free [dict get $sinks $name]
+        foreach seed $seed_pins {
+            if {[lsearch -exact $free $seed] < 0} {
+                continue
+            }
+            lassign [clock_pin_location $seed] sx sy
+            set group {}
+            set rest {}
+            foreach pin $free {
+                lassign [clock_pin_location $pin] x y
+                if {[llength $group] < 8 && abs($x - $sx) + abs($y - $sy) <= $radius_um} {
+                    lappend group [list $pin $x $y]
+                } else {
+                    lappend rest $pin
+                }
+            }
+            set free $rest
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach load $group {
+                lassign $load pin x y
+                lappend pins $pin
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set n [llength $group]
+            insert_buffer -buffer_cell $cell -load_pins $pins \
+                -location [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]] \
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+            incr added
+        }
+    }
+    utl::info FLW 917 "$added buffers for register clock pins over $limit_ns ns of slew, on [dict size $seeds] nets"
+}

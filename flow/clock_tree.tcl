@@ -419,6 +419,19 @@ while {[llength $queue]} {
 utl::info FLW 928 "$removed clock buffers without loads removed"
 estimate_parasitics -placement
 
+# Clock slew at the register pins
+#
+# On run 27 copy 2's queue register state_q[95] hung on a level-8 tree net
+# whose buffer legalization had put 500 um from its sinks (clkbuf_8_96_0),
+# and sign-off read 204 ps of clock slew at typ against 150. Register clock
+# pins over 0.2 ns at slow on the placement estimate get a buffer beside
+# them. Tried on run 28's tree database in a session of its own: 8 buffers
+# on 7 nets, after which 5 of the 8 pins read under 0.2 ns; two link_rx
+# registers and one lockup latch kept their figure, buffer or not, which is
+# not yet understood.
+split_slow_clock_sinks 0.2 80.0 sg13g2_buf_8 clock_slew
+estimate_parasitics -placement
+
 # Timing repair with the tree
 #
 # With both corners loaded the forwarded TX_CLK takes the other corner's

@@ -79,6 +79,13 @@ def near_passes(square):
     ]
 
 
+# Metal5 ends with 1 um squares 0.6 um from drawn metal, placed polygon by
+# polygon: with the two square passes alone, run 27's 800 um window at
+# (1,600, 400) um, over bank 3 and the south-east corner, held 24.95% of
+# Metal5 against the kit's 25% (M5Fil.h, sign-off's drc).
+M5_NEAR = {"step": (1.45, 1.45), "clearance": 0.6, "gap": 0.45, "free": True,
+           "shapes": [(None, (0.225, 0.225, 1.225, 1.225))]}
+
 # Metal1 also gets a pass that steps with the rows (3.78 um; the core offset
 # is a multiple of it), which puts its bars between the rails, over filler
 # cells and other gaps in the rows.
@@ -89,7 +96,7 @@ TOP_SQUARES = {"step": (10.0, 10.0), "clearance": 3.5, "gap": 3.2, "shapes": [(N
 
 PASSES = {"FEOL": FEOL_PASSES, "Metal1": [BIG_SQUARES, ROW_BARS],
           "Metal2": near_passes(4.2), "Metal3": [BIG_SQUARES, SMALL_SQUARES],
-          "Metal4": near_passes(3.2), "Metal5": [BIG_SQUARES, SMALL_SQUARES],
+          "Metal4": near_passes(3.2), "Metal5": [BIG_SQUARES, SMALL_SQUARES, M5_NEAR],
           "TopMetal1": [TOP_SQUARES], "TopMetal2": [TOP_SQUARES]}
 
 

@@ -1,6 +1,11 @@
 include = "signoff/delgany.limits.toml"
 design = "design.json"
 
+# Time-outs at four times the tools' own: the drc deck of the extra rules
+# runs on one core and took 10,408 s of its 180 min on run 21's GDS; on run
+# 27's, beside a detailed route on 12 threads, it had not ended at 180 min.
+patience = 4
+
 # The routed chip after the timing ECO; the ECO itself reads sign-off's
 # extraction of the flow's own final database (-D stage=base).
 [vars]
