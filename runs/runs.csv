@@ -41,3 +41,6 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 40,015,global route,0.039,0.0,0.041,0,,,run 27 (RTL of commit 373223d; flow of commit 15e4a9c with placement and tree from before 1c02481): no overflow; same estimate (hold +0.317 ns at slow)
 41,015,detailed route,-0.275,-3.76,0.044,0,0,1360700,run 27: sign-off's timing and layout groups on the flow's final database without an ECO (setup at slow; hold worst over modes and corners); 26 nets detoured over twice their box; antenna passes; drc and lvs not run
 42,014,eco,-0.206,-0.92,-0.047,0,0,1362600,ECO on run 27 (script of commit 4493bed; 8 threads): sign-off's timing and layout groups; recovery -0.009 ns on 4 endpoints; hold miss in shift only (SPI_MOSI); slew 4 pins at slow and 2 at typ and fast; capacitance 1; drc and lvs not run
+43,016,global route,0.007,0.0,0.037,0,,,run 28 (run 27's placement; flow of commit da0fddb): repair on the estimate scaled to sign-off (127 setup endpoints); 35 and 18 SRAM input drivers and 10 output repeaters; estimate at 1.2 R and C (hold at fast)
+44,016,detailed route,0.010,0.0,0.036,0,1,1361700,run 28: sign-off's timing and layout groups on the flow's final database; recovery +0.155; read capture +0.565 (own check); clock slew 547 ps on 3 pins; slew 6 and capacitance 3 SRAM pins; antenna 1 net; a Metal5 short (net41206); routing 104 min and five antenna rounds
+45,016,drc,,,,,1,,run 27's GDS (sign-off drc alone): main rules pass (Slt.c.TM2 gone with the 26 um straps); density M5Fil.h 1 window at 24.946%; extra decks 1 to 5 pass; extra deck 0 timed out at 180 min

@@ -20,44 +20,46 @@ spine, the single logic in brown with rx_fifo's block under the blocked
 north-east square, and the square kept free for the next revision; on the
 right the congestion map of the flow's final report.
 
-**Status: not signed off.** Run 27 is routed with no violation. On
-sign-off's timing and layout groups (`signoff run -D stage=r27 --only
-...`, build/signoff/r27_timing, runs/015) hold, recovery and removal pass
-in every mode and corner, and so do port skew, placement, antenna, grid,
-parasitics, corners, macros and the SDC checks. Open are setup at slow,
--0.275 ns on 36 of 14,483 endpoints (the north decoders into tx_fifo),
-clock slew at typ on 2 pins (204 ps against 150), 9 macro pins over the
-slew limit and 2 over capacitance, and the top-layer item of routing, a
-`tool:` row. Run 21 missed setup by 1.04 ns and hold by 1.01 ns. What
-closed most of it is rx_fifo in a region of its own, and repair on the
-global route's parasitics, at slow and then for hold at fast (runs/015).
-Run 27's drc, lvs, logic and function groups have not run. The last
-whole sign-off run is run 21's (build/signoff/r21, runs/013): LVS, the
-logic group, gatesim and the function group passed there, and DRC found
-one marker, a pad strap 0.02 um over the slit limit, fixed in the flow
-since (commit 90fe791) and not yet proven by a drc run.
+**Status: not signed off.** Run 28 (runs/016; flow of commit da0fddb on
+run 27's placement, RTL of commit 373223d) is the best routed run so far.
+On sign-off's timing and layout groups (`signoff run -D stage=r28 --only
+...`, build/signoff/r28_timing) setup, hold, recovery and removal pass in
+every mode and corner (setup +0.010 ns at slow, hold +0.036 ns), and so
+do port skew, placement, grid, parasitics, corners, macros and the SDC
+checks; the SRAM read capture keeps +0.565 ns (own check). Open on run 28
+are clock slew on 3 pins of one tree net (547 ps at typ against 150), 6
+SRAM input pins over the slew limit and 3 outputs over capacitance at
+slow, one antenna net (ratio 211.7 against 200), one Metal5 short left by
+the router, and the top-layer item of routing, a `tool:` row. What closed
+timing is the transmit FIFO's entry clocks balanced to the register
+leaves (they were 0.9 to 1.2 ns early) and global route's repair on an
+estimate scaled to sign-off's extraction (the kit's values read the worst
+endpoints 0.55 ns too good). Sign-off's drc on run 27's GDS proves the
+26 um pad straps (the main rules pass) but finds one Metal5 density
+window at 24.946% against 25% (fill pass added in commit de21012), and its
+one-core deck of the extra rules did not end in 180 min (patience 4 from
+de21012). Run 28's drc, lvs, power and the logic and function groups have
+not run; the last whole sign-off run is run 21's (build/signoff/r21,
+runs/013). No run of record exists.
 
-The timing ECO (`make eco`) now routes (runs/014): its global route
-reroutes the kept wires across overflowed gcells until none is left, and
-the antenna repair comes after detailed routing. On run 27 (`make eco
-ECO_SOURCE=r27 ECO_SPEF_DIR=build/signoff/r27_timing/parasitics
-ECO_CORES=8`, 56 min) it routed to no violation, and sign-off's timing
-and layout groups on its database (build/signoff/eco_timing) give setup
--0.206 ns on 9 endpoints, but also recovery -0.009 ns on 4 endpoints, a
-hold miss of 0.047 ns in shift (SPI_MOSI) and bank 1's A_DIN[45] over the
-slew limit at every corner. So the rows below come from run 27 without
-the ECO. Run 27's LVS passes (22 items, 2,571 s, build/signoff/r27_lvs).
+The timing ECO (`make eco`) routes (runs/014): on run 27 it routed to no
+violation in 56 min, but left recovery, one shift hold path and one SRAM
+pin worse than it found them (build/signoff/eco_timing). It has not run
+on run 28.
 
 ## Targets and results
 
-Each row names its run. Run 27's rows come from sign-off's timing and layout
-groups on the flow's own final database of run 27, before any ECO
-(build/signoff/r27_timing, runs/015), and the project's own checks on it.
-Run 21's rows come from
-on the flow's own final database of run 21, before any ECO
-(build/signoff/r21, runs/013), and the project's own checks on it. Run 21
-is the RTL of commit 373223d with the flow of commit 1e6dd05; run 19 is
-the RTL of commit f5b3275 with the flow of commit ceaf5a2.
+Each row names its run. Run 28's rows come from sign-off's timing and
+layout groups on the flow's own final database of run 28, before any ECO
+(build/signoff/r28_timing, runs/016), and the project's SRAM path check on
+its extraction. Run 27's rows come from the same groups and the project's
+own checks on run 27 (build/signoff/r27_timing, runs/015), and its drc
+from sign-off's drc alone (build/signoff/r27_drc). Run 21's rows come from
+the whole sign-off run on the flow's own final database of run 21
+(build/signoff/r21, runs/013). Run 21 is the RTL of commit 373223d with
+the flow of commit 1e6dd05, run 27 the same RTL with the flow of commit
+15e4a9c, run 28 the same RTL with the flow of commit da0fddb from run 27's
+placement.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
@@ -76,20 +78,20 @@ the RTL of commit f5b3275 with the flow of commit ceaf5a2.
 | starting utilization on the L | 46% | 46.9% (L of 3,648,038 um2); 58.7% of the L after the flow on run 27 | `scripts/check_floorplan.tcl`, run 27 |
 | copy separation | at least 20 um | 20.16 um over all voted registers on run 27's final database (20.64 um on run 21) | `scripts/check_floorplan.tcl`, run 27 |
 | scan chain lengths | within 10% | 16 chains of 423 or 424 flops | `sim/scan_chains.tcl`, run 27 |
-| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.69 to 0.72 ns at slow | run 21 |
-| global route | no overflow | 0 after the repairs on its parasitics | run 27 |
-| detailed route and antennas | no violation | 0 routing violations after two antenna rounds; sign-off antenna passes; 8.11 m, 26 nets over twice their box (84 on run 22) | run 27 |
-| setup, every mode and corner | no negative slack | -0.275 ns at slow in func and bist, 36 of 14,483 endpoints, TNS -3.76 ns (north decoder 2 into tx_fifo's entries; open; run 21: -1.04 ns on 61, run 22: -2.50 ns on 74) | sign-off, run 27 |
-| hold and recovery | no negative slack | pass in func, bist and shift at all three corners (hold +0.044 ns at the worst; run 21: -1.01 ns) | sign-off, run 27 |
-| slew, capacitance, fanout | Liberty and SDC limits | 9 pins over the slew limit at slow (bank 3's A_DIN[50], 0.68 ns against 0.60), 2 over capacitance (bank 1's A_DOUT[43], 70 fF against 64), fanout passes (open; run 21: 77, 7 and 1) | sign-off, run 27 |
-| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | clock slew up to 204 ps on 2 of 6,859 clock pins (copy 2's queue; open; run 21: 999 ps on 107); port skew passes | sign-off, run 27 |
-| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 27 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 93,395 routed nets on Metal1 to Metal5 and none in the blocked square on run 27 | sign-off and own check, run 27 |
+| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.80 to 0.87 ns at slow (placement estimate; target 0.82) | `flow/clock_tree.tcl`, run 28 |
+| global route | no overflow | 0 after the repairs on its parasitics, now scaled to sign-off (127 setup endpoints repaired) | run 28 |
+| detailed route and antennas | no violation | one Metal5 short (net41206 to VSS) and one antenna net (ratio 211.7) left after 104 min of routing and five antenna rounds (open); run 27: none, 62 min and two rounds | sign-off `routing`, `antenna`, run 28 |
+| setup, every mode and corner | no negative slack | passes: +0.010 ns at slow in func and bist (run 27: -0.275 ns on 36 endpoints; run 21: -1.04 ns on 61) | sign-off, run 28 |
+| hold and recovery | no negative slack | pass in func, bist and shift at all three corners: hold +0.036 ns (shift, fast), recovery +0.155 ns (run 27: +0.0002 ns; run 21: hold -1.01 ns) | sign-off, run 28 |
+| slew, capacitance, fanout | Liberty and SDC limits | 6 SRAM input pins over the slew limit at slow (bank 3's A_DIN[20], 0.70 ns against 0.595), 1 at typ and fast, 3 SRAM outputs over capacitance (bank 2's check A_DOUT[11], 72.7 fF against 64); fanout passes (open; run 27: 9 and 2) | sign-off, run 28 |
+| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | clock slew up to 547 ps on 3 of 6,859 clock pins (copy 2's queue, one tree net whose buffer stands 500 um from its sinks; open; run 27: 204 ps on 2); port skew passes | sign-off, run 28 |
+| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 28 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 93,395 routed nets on Metal1 to Metal5 and none in the blocked square on run 27 | sign-off and own check, run 27 |
 | static IR drop per rail | at most 3%, fed at the pads | passes at 110.9 mW on the workload (run 21: 110.1 mW) | sign-off `power`, `ir`, run 27 (build/signoff/r27_ir) |
-| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 27 |
+| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 28 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 21 |
-| DRC | sign-off | run 21's GDS, main and extra rules (11,111 s): one marker, Slt.c.TM2 at (312.19, 1042.99), the west VDD pad strap of 30.02 um, fixed from run 22 on by commit 90fe791 (open); density and every other rule pass; Pad.fR on the kit's bond pads is noted by sign-off and not counted | sign-off `drc` |
+| DRC | sign-off | run 27's GDS (11,304 s): the main rules pass, so run 21's Slt.c.TM2 is gone with the 26 um straps; density M5Fil.h, one 800 um window at 24.946% of Metal5 against 25% (open; fill pass in commit de21012, 26.8% by the fill script's count, not yet through drc); the extra rules' decks 1 to 5 pass, deck 0 timed out at 180 min (open); Pad.fR on the kit's bond pads noted by sign-off and not counted | sign-off `drc`, run 27 (build/signoff/r27_drc) |
 | LVS | sign-off | every item (22) passes on run 27's GDS with seal ring and fill (2,571 s; run 21: 3,636 s) | sign-off `lvs`, run 27 (build/signoff/r27_lvs) |
-| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.488 ns at bank 2's data macro in func and bist (open; run 21: +0.508 ns), functional address +2.50 ns and write data +3.17 ns, BIST address +4.37 ns and write data +3.65 ns | `scripts/check_sram_paths.tcl`, run 27 |
+| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.565 ns in func and bist (run 27: +0.488 ns), functional address +2.32 ns and write data +2.83 ns, BIST address +4.62 ns and write data +2.54 ns | `scripts/check_sram_paths.tcl` on run 28's extraction |
 | IR drop and current density at the pads | 3%, kit DC limits | 0.65% on VDD and 0.64% on VSS, at most 45.2% of the limit; every pad's straps carry the rail's whole cell current (160.5 mA on VDD) | `scripts/check_supply.tcl`, run 27 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 27's GDS |
 
@@ -125,42 +127,43 @@ under Open.
 
 ## Open
 
-- Timing on run 27 without an ECO (signoff/pending): setup -0.275 ns at
-  slow on 36 endpoints, from north decoder 2 across rows B and C into
-  tx_fifo's entries in the south-east corner, clock slew on 2 pins of copy
-  2's queue, and 9 macro input pins over the slew limit and 2 macro outputs
-  over capacitance, whose wires have no driver near the pin. The issue's
-  fix for the pins (a driver placed beside each macro pin by query) is not
-  written yet; the ECO's repair_design is the one that reaches them now.
-- A whole `make signoff` from a clean checkout in one go has not been run.
-  On this machine it would take about 6.5 h: synthesis 2 min, floorplan
-  3, placement 25, the tree 12, global route and its repairs 15, detailed
-  routing and antennas 90, finish and GDS 14, the ECO, and sign-off about
-  3 h 5 min, of which the drc deck of the extra rules takes 2 h 54 min on
-  one core (run 21). That is over the six hours of a session; the deck is
-  sign-off's own, so the time has to come from the flow.
-- SRAM read capture on run 27: +0.488 ns at bank 2's data macro, under the
-  0.5 ns that the requirement asks (func and bist; `make own-final` on run
-  27 passes 46 of its 48 own checks and misses these two). The flow's
-  derate aims the read capture at about 0.6 ns, and run 27's global route
-  estimate held it, but routing took 0.11 ns more.
-- Run 27's drc, the logic and function groups and the whole sign-off run
-  have not run on it, nor anything but sign-off's timing and layout groups
-  on the ECO's database.
+- Run 28 without an ECO (signoff/pending, runs/016): clock slew on 3 pins
+  of one tree net (547 ps at typ), 6 SRAM input pins over the slew limit
+  and 3 SRAM outputs over capacitance, one antenna net and one Metal5
+  short. The SRAM pins' drivers and repeaters (`flow/macro_pin_drivers.tcl`)
+  work from the global route's estimate, which read exactly these pins low
+  (bank 3's A_DIN[20] 0.33 ns there, 0.70 ns at sign-off); where
+  legalization put the drivers in the crowded pin rows has not been
+  checked. The buffer split for register clock pins over 0.2 ns of slew
+  (commit de21012) came after run 28's tree: on its tree database it
+  brought 5 of 8 pins under the figure, and 3 kept theirs, which is not
+  understood.
+- Detailed routing of run 28 took 104 min and five antenna rounds (2 h 54
+  min for the route stage; run 27: 1 h 28 min), with the same global
+  usage; the cause is not found.
+- A whole `make signoff` from a clean checkout in one go has not been run,
+  and on this machine it does not fit in a session: synthesis 2 min,
+  floorplan 3, placement 25, the tree 15, global route and its repairs 21,
+  detailed routing and antennas 90 to 174, finish and GDS 13, the ECO
+  about 56, and sign-off about 3 h 5 min, of which the one-core drc deck
+  of the extra rules takes 2 h 54 min (run 21) and over 3 h beside other
+  work (run 27). The make target now runs the netlist simulations beside
+  sign-off (`own-sims`) and the layout checks after it (`own-layout`).
+- Run 28's drc, lvs, power, the logic and function groups and the netlist
+  simulations have not run, nor has the ECO on run 28.
 - The timing ECO (`make eco`, `flow/eco.tcl`, runs/014) routes, but on
   run 27 it left recovery (-0.009 ns), one shift hold path (-0.047 ns) and
   bank 1's A_DIN[45] worse than it found them, since its repairs after
   the first repair_design work on the placement estimate. Its legalization
   still moves some resized cells far (up to 249 um on run 27, 452 um on
   run 22).
-- DRC: sign-off's drc on run 21's GDS (main and extra rules) counts one
-  marker, Slt.c.TM2: the west VDD pad's 30 um strap, joined to a grid
-  stripe, was 30.02 um wide, and metal over 30 um needs slits. Commit
-  90fe791 makes the straps 26 um (run 22 on; its drc had not finished when
-  this was written). The fill and strap faults of run 17's DRC are gone.
+- DRC (run 27's GDS): the Metal5 density window and the extra rules' deck
+  0 (above). `scripts/finish_gds.py` prints a window under the kit's
+  minimum as a note and does not stop; it printed run 27's Metal5 window
+  (24.9%) before sign-off found it.
 - Sign-off's top-layer item counts each port, which on this padded chip is
   its bond pad on TopMetal2, as a net above Metal5 (48 of them with
-  signoff 1.6d, tried again on run 21). It stays open as a `tool:` row;
+  signoff 1.6d, tried again on run 28). It stays open as a `tool:` row;
   `scripts/check_signal_layers.py` (run by `make own-final`) stands in for
   it.
 - The supply check reads each feed point's current at the node nearest
@@ -209,8 +212,8 @@ Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow in build/flow, stage by stage; `make grt` also runs the hold repair at fast (`flow/global_route_hold.tcl`) |
 | `make eco` | sign-off's extraction of the final database, then the timing ECO (`flow/eco.tcl`) and the flow's final report and GDS of its result |
 | `make gds` | the GDS of the ECO (or, with `STAGE=base`, of the flow's final database) with seal ring and density fill (`scripts/finish_gds.py`) |
-| `make signoff` | `signoff run` on the routed chip, then `make own-final`; `STAGE=base` signs off the flow's own final database (the default, `eco`, needs the ECO, which does not route yet) |
-| `make own-final` | the project's own checks on the routed chip: SRAM paths, supply, TopMetal2, netlist simulations (sim/), upsets; `FINAL=`, `SIM=` and `SIGNOFF_OUT=` pick another run's database and sign-off output |
+| `make signoff` | `signoff run -j $(SIGNOFF_JOBS)` (6) on the routed chip with `make own-sims` beside it, then `make own-layout`; `STAGE=base` signs off the flow's own final database (the default, `eco`, the ECO's) |
+| `make own-final` | `own-layout` (SRAM paths, supply, TopMetal2, signal layers, floorplan on the routed chip; reads sign-off's output) and `own-sims` (netlist simulations in sim/, fault cases, upsets); `FINAL=`, `SIM=` and `SIGNOFF_OUT=` pick another run's database and sign-off output |
 | `make views` | the hand-off views in build/views from the routed database and GDS that sign-off judges (`STAGE`): GDS with seal ring and fill, netlists with and without physical cells, SPEF and a Liberty model per corner, SDC per mode, a LEF abstract and the pad list; run 27's took 71 s (`make views STAGE=r27`, 20 views checked) |
 | `make pictures` | the layout picture and the congestion map in doc/images from a run's final database (`PICTURE_RUN`, default base) |
 | `make early` | `signoff run --early` on the placed database |
