@@ -186,8 +186,62 @@ sign-off) and bank 2's check A_DOUT[11] 63 fF, over the repeater's
 read lower still. Legalization in the hold session moved cells up to
 110 um, and the drivers are put down in the macros' pin rows, the most
 crowded rows of the bank column; where they landed has not been checked.
-Run 28's drc, lvs, power, the logic and function groups and the netlist
-simulations were not run.
+The netlist simulations on run 28's final netlist (``make own-sims
+FINAL=build/flow/results/ihp-sg13g2/delgany/r28 SIM=build/sim28``,
+11.6 min) pass with the new drivers, repeaters and entry clocks in:
+
+.. code-block:: text
+
+   PASS reset_outputs: no output unknown from the release of RST_N through 1324 CLK cycles and a read of every register
+   PASS bist: all eight macros passed in 5138 CLK cycles
+   PASS bist: only macro 3 failed, with macro 3 bit 11 of row 300 set by a 1-to-0 write of row 20
+   PASS bist: only macro 6 failed, with macro 6 row 5 bit 33 stuck at 0
+   PASS read_latency: 152 reads, at most 7 cycles from rx_fifo pop to tx_fifo push
+   PASS scan_chains: 16 chains from RX_DATA to TX_DATA, every scan flip-flop on exactly one
+   PASS scan_shift: all 16 chains shift at 25 MHz with their traced lengths
+   fault cases: 7 failed as expected, 0 missed
+   UPSETS PASS: 5 runs
+
+Run 28's drc, lvs, power and the logic and function groups were not run,
+nor the layout checks of ``make own-layout`` other than the SRAM paths.
+
+The SRAM pins left open
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A look at the failing pins' nets on run 28's final database shows the
+antenna diodes of ``flow/sram_diodes.tcl`` as long stubs: bank 2's check
+A_DOUT[11] drives its buffer 38 um away and a diode 267 um away (72.7 fF);
+bank 3's A_DIN[20] has its driver 420 um away and its diode 124 um away.
+The diodes are put beside each SRAM input pin and beside each gate that an
+SRAM output drives, before the tree; legalization in the crowded pin rows
+moves them, and the repairs move the gates they stood beside onto new nets
+and leave the diode on the old one. Distance from each of the 1,863 SRAM
+diodes to the nearest other pin of its net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - under 20 um
+     - 20 to 50 um
+     - 50 to 100 um
+     - over 100 um
+   * - after the tree (4_cts.odb)
+     - 1,270
+     - 288
+     - 175
+     - 130
+   * - final
+     - 1,055
+     - 189
+     - 242
+     - 377
+
+So 619 diodes end 50 um or more from anything else on their net, and those
+wires load the SRAM nets that the slew and capacitance checks judge. The
+fix to try next is to put each diode back beside the pin that it guards
+(on that pin's net) after every repair, before global route sees the
+nets. Not done in this session.
 
 Run 27's drc
 ------------

@@ -132,9 +132,12 @@ under Open.
   and 3 SRAM outputs over capacitance, one antenna net and one Metal5
   short. The SRAM pins' drivers and repeaters (`flow/macro_pin_drivers.tcl`)
   work from the global route's estimate, which read exactly these pins low
-  (bank 3's A_DIN[20] 0.33 ns there, 0.70 ns at sign-off); where
-  legalization put the drivers in the crowded pin rows has not been
-  checked. The buffer split for register clock pins over 0.2 ns of slew
+  (bank 3's A_DIN[20] 0.33 ns there, 0.70 ns at sign-off). On the
+  failing nets the SRAM antenna diodes have become long stubs (bank 2's
+  check A_DOUT[11]: its buffer 38 um away, its diode 267 um away): 619 of
+  the 1,863 diodes end 50 um or more from any other pin of their net on
+  run 28's final database, 305 after the tree (runs/016). Putting each
+  diode back beside the pin it guards after every repair is the next fix. The buffer split for register clock pins over 0.2 ns of slew
   (commit de21012) came after run 28's tree: on its tree database it
   brought 5 of 8 pins under the figure, and 3 kept theirs, which is not
   understood.
@@ -149,8 +152,10 @@ under Open.
   of the extra rules takes 2 h 54 min (run 21) and over 3 h beside other
   work (run 27). The make target now runs the netlist simulations beside
   sign-off (`own-sims`) and the layout checks after it (`own-layout`).
-- Run 28's drc, lvs, power, the logic and function groups and the netlist
-  simulations have not run, nor has the ECO on run 28.
+- Run 28's drc, lvs, power and the logic and function groups have not
+  run, nor has the ECO on run 28. Its netlist simulations pass (reset
+  outputs, BIST in 5,138 cycles with exactly the faulty macro failing,
+  read latency 7, 16 chains shifting, fault cases, upsets; runs/016).
 - The timing ECO (`make eco`, `flow/eco.tcl`, runs/014) routes, but on
   run 27 it left recovery (-0.009 ns), one shift hold path (-0.047 ns) and
   bank 1's A_DIN[45] worse than it found them, since its repairs after
