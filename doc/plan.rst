@@ -571,6 +571,17 @@ the link clock, bounded without clock latency, so nothing is lost there.
 The test clock muxes of the link and SPI domains are aligned to the leaves
 in the same way.
 
+The legalizer that follows the tree builder pushed every tree buffer
+without a group out of the exclusive regions, and carried buffers that the
+builder had set over a macro to the nearest free row, across the macro: on
+run 28, 284 tree buffers stood over 50 um outside their sinks' box, and
+copy 2's queue register ``state_q[95]`` hung on a buffer 484 um away, with
+547 ps of clock slew at typ at sign-off. So a tree buffer joins the region
+it stands in before that legalization (``flow/clock_tree_pre.tcl``), and
+after it every tree buffer over 50 um outside its sinks' box goes to the
+free spot nearest their centre (``flow/clock_repair.tcl``,
+``flow/spots.tcl``), before the gates above are aligned.
+
 RX_CLK has its own tree over both links' registers and the receive FIFO's
 gated entries. TX_CLK leaves through an inverter that the tree builder
 places as one of RX_CLK's sinks and an output pad of the same type as
@@ -592,15 +603,39 @@ both corners in one session the forwarded ``TX_CLK`` takes the other
 corner's latency. Hold at the fast corner is then repaired in a session of
 its own with both corners loaded and the transmit outputs left out
 (``flow/global_route_hold.tcl``), so that the hold buffers keep setup at
-slow. That session first gives every SRAM input pin over 0.45 ns of slew
-a buffer just outside the macro at the pin, and every SRAM output over
-51 fF a repeater there (``flow/macro_pin_drivers.tcl``), since the slew
-repair leaves the macros' own pins alone. The repairs keep 0.2 ns of setup
+slow. That session first gives every SRAM input pin over 0.45 ns of slew,
+or whose driver stands over 350 um from it, a buffer just outside the
+macro at the pin, and every SRAM output over 51 fF a repeater there
+(``flow/macro_pin_drivers.tcl``), since the slew repair leaves the macros'
+own pins alone and the estimate read the long ones low (bank 3's
+``A_DIN[20]`` on run 28: 0.33 ns on the global route, 0.70 ns at
+sign-off, its driver 420 um away). Each new driver goes to the free spot
+nearest its place. The repairs keep 0.2 ns of setup
 and 0.1 ns of hold in hand, and 20% below the slew and capacitance limits.
 The SRAMs' cell delays are derated by another 6.2% in the flow's
 constraints, so that the read capture, which must keep 0.5 ns at
 sign-off, is repaired to about 0.6 ns. What is left after routing goes to
 the timing ECO (``flow/eco.tcl``) on sign-off's extraction.
+
+SRAM antenna diodes
+-------------------
+
+The macros' abstracts carry no antenna values, so the router cannot see a
+long wire into a macro input or from a macro output to a gate. Each macro
+input gets an ``sg13g2_antennanp`` in the rows off the macro's pin edge,
+and each gate that a macro drives one beside it (``flow/sram_diodes.tcl``).
+They are placed before the tree, so that the repairs see their load. The
+repairs then split the nets and move the gates, and on run 28's final
+database 619 of the 1,863 diodes ended 50 um or more from every other pin
+of their net, as stubs of up to 270 um on the very SRAM pins that missed
+slew and capacitance at sign-off (runs/016). So the diodes are removed and
+placed again for the nets as they stand after the repairs of the tree and
+after those of global route and the hold session. Each goes to the free
+spot nearest its pin or gate; where the rows off bank 1's and bank 3's pin
+edges are full, a spot in the next band may be nearer, and the diode joins
+that band's group. On run 28's tree database this put every diode within
+44 um of another pin of its net, against 272 over 50 um before (a trial
+session, not a routed run).
 
 Seal ring and fill
 ------------------

@@ -11,6 +11,8 @@
 #   574 ps at typ on run 16.
 # The procs work on STA objects and take locations from the database.
 
+source [file join [file dirname [info script]] spots.tcl]
+
 proc clock_pin_location {pin} {
     set term [sta::sta_to_db_pin $pin]
     if {$term eq "NULL" || $term eq ""} {
@@ -180,4 +182,77 @@ proc split_slow_clock_sinks {limit_ns radius_um cell prefix} {
         }
     }
     utl::info FLW 917 "$added buffers for register clock pins over $limit_ns ns of slew, on [dict size $seeds] nets"
+}
+
+# Clock buffers carried away from their sinks
+#
+# The tree builder puts a buffer amid its sinks, which over the bank column
+# can be inside a macro, and the legalizer then takes it to the nearest free
+# row, which may lie across the macro. On run 28 copy 2's queue register
+# state_q[95] and four leaf buffers in the south queue bands hung on
+# clkbuf_8_96_0, which stood above bank 1, 484 um away, and sign-off read
+# 547 ps of clock slew at typ on its pins; 284 tree buffers stood over 50 um
+# outside their sinks' box. Each tree buffer over limit_um outside that box
+# goes to the free spot nearest its sinks' centre (flow/spots.tcl).
+proc return_clock_buffers {limit_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    spot_grid $block
+    set limit [expr {$limit_um * $dbu}]
+    set moved 0
+    set failed 0
+    set far 0
+    set farthest 0.0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set sinks 0
+        set sum_x 0.0
+        set sum_y 0.0
+        set x0 ""
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x0 eq ""} {
+                lassign [list $x $y $x $y] x0 y0 x1 y1
+            }
+            set x0 [expr {min($x0, $x)}]
+            set y0 [expr {min($y0, $y)}]
+            set x1 [expr {max($x1, $x)}]
+            set y1 [expr {max($y1, $y)}]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr sinks
+        }
+        if {!$sinks} {
+            continue
+        }
+        set box [$inst getBBox]
+        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set by [expr {([$box yMin] + [$box yMax]) / 2}]
+        set outside [expr {max(0, max($x0 - $bx, $bx - $x1)) + max(0, max($y0 - $by, $by - $y1))}]
+        if {$outside <= $limit} {
+            continue
+        }
+        incr far
+        set farthest [expr {max($farthest, double($outside) / $dbu)}]
+        set cx [expr {round($sum_x / $sinks - [$box getDX] / 2)}]
+        set cy [expr {round($sum_y / $sinks - [$box getDY] / 2)}]
+        if {[move_to_spot $block $inst $cx $cy 20 400] < 0} {
+            incr failed
+        } else {
+            incr moved
+        }
+    }
+    utl::info FLW 916 [format "%d clock buffers over %.0f um outside their sinks' box (up to %.0f um), %d moved beside their sinks, %d without a free spot" \
+        $far $limit_um $farthest $moved $failed]
 }

@@ -9,6 +9,9 @@ source [file join [file dirname [info script]] clock_repair.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Tree buffers back beside their sinks (clock_repair.tcl)
+return_clock_buffers 50.0
+
 set ::clock_tree_built 1
 if {[catch {read_sdc $::env(FLOW_SDC_FILE)} message]} {
     utl::error FLW 978 "constraints with the tree: $message"
@@ -472,6 +475,10 @@ report_checks -path_delay min -from $receive_inputs -to [get_clocks RX_CLK] -for
 estimate_parasitics -placement
 repair_timing_helper
 unset_path_exceptions -to $transmit_outputs
+
+# The SRAM diodes back beside their pins and gates (sram_diodes.tcl)
+source [file join [file dirname [info script]] sram_diodes.tcl]
+rehome_sram_diodes
 clear_blocked_square
 join_regions
 detailed_placement

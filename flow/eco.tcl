@@ -54,6 +54,83 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Nothing to repair
+#
+# With the repair's own constraints below (transmit outputs left out, the
+# tester's earliest input change on the scan inputs, SCAN_EN low for setup),
+# no setup or hold miss on sign-off's extraction, the SRAM read data
+# captured with 0.55 ns to spare, and no core pin over its slew or
+# capacitance limit (the pads' own pins are the pad ring's), the routed
+# database goes on unchanged: a repair there would only move cells and
+# wires that pass, and the reroute and its antenna rounds take most of an
+# hour (56 min on run 27). Setup is judged here with the SRAMs at sign-off's
+# common derate (constraints/common.tcl) in place of the flow's read margin
+# (flow/flow.sdc), which the repair below keeps.
+set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
+set_false_path -to $transmit_outputs
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+set_timing_derate -late -cell_delay 1.05 $sram_cells
+set_case_analysis 0 [get_ports SCAN_EN]
+# Setup only: this session reads recovery differently from sign-off's
+# modes (on run 28, -0.021 ns from a core reset synchronizer into the SPI
+# frame state, where sign-off passed recovery by +0.155 ns), so recovery
+# is left to sign-off.
+set setup_slack ""
+foreach path [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] {
+    set end_pin [get_property [get_property $path endpoint] lib_pin_name]
+    if {$end_pin in {RESET_B SET_B}} {
+        continue
+    }
+    set slack [get_property $path slack]
+    if {$setup_slack eq "" || $slack < $setup_slack} {
+        set setup_slack $slack
+    }
+}
+set read_slack ""
+foreach path [find_timing_paths -from $sram_cells -path_delay max -group_path_count 1] {
+    set read_slack [get_property $path slack]
+}
+if {$read_slack eq "" || $setup_slack eq ""} {
+    utl::error FLW 912 "no setup path, or none from the SRAMs"
+}
+unset_case_analysis [get_ports SCAN_EN]
+set_timing_derate -late -cell_delay $::sram_read_derate $sram_cells
+set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {RX_VALID RX_DATA* TX_CREDIT SPI_CS_N}]
+set hold_slack [sta::worst_slack -min]
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set limit_report [sta::redirect_string_end]
+# The flow's own slew target (flow/flow.sdc) is tighter than the Liberty
+# limits that sign-off judges: a pin held to it alone is not counted.
+set flow_slew_target $::flow_slew_target
+set limit_pins {}
+set section ""
+foreach line [split $limit_report "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+        continue
+    }
+    if {![regexp {^\s*(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\(VIOLATED\)} $line -> pin limit value slack]} {
+        continue
+    }
+    if {[string match u_pad_* $pin] || ($section eq "slew" && abs($limit - $flow_slew_target) < 1e-6)} {
+        continue
+    }
+    lappend limit_pins $pin
+}
+set limit_pins [lsort -unique $limit_pins]
+utl::info FLW 914 [format "on the extraction: setup %.3f ns, SRAM read data %.3f ns, hold %.3f ns, %d core pins over a slew or capacitance limit" \
+    $setup_slack $read_slack $hold_slack [llength $limit_pins]]
+# The read data's figure here came out 0.04 ns above the project's own
+# check of it (scripts/check_sram_paths.tcl) on run 28 (0.607 against
+# 0.565 ns), so it must reach 0.55 ns for the 0.5 that the check holds.
+if {$setup_slack >= 0 && $read_slack >= 0.55 && $hold_slack >= 0 && [llength $limit_pins] == 0} {
+    utl::info FLW 913 "nothing to repair: the routed database goes on unchanged"
+    unset_path_exceptions -to $transmit_outputs
+    write_db [file join $::env(ECO_OUT) 6_1_fill.odb]
+    write_sdc [file join $::env(ECO_OUT) 6_1_fill.sdc]
+    exit
+}
+
 # Pins of every net before the repair
 proc net_pins {block} {
     set pins {}

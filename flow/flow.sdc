@@ -9,7 +9,8 @@ source $::env(FLOW_CONSTRAINTS)
 # repairs buffer them; the SRAM inputs keep their own Liberty limit of
 # 0.6 ns. Sign-off holds the modes to Liberty's and their own SDC's limits;
 # this one binds only the flow.
-set_max_transition 0.75 [current_design]
+set ::flow_slew_target 0.75
+set_max_transition $::flow_slew_target [current_design]
 
 # Read capture margin
 # The SRAMs' read data takes 6.4 ns from A_CLK at the slow corner, and the
@@ -18,7 +19,8 @@ set_max_transition 0.75 [current_design]
 # flow aimed at its own 0.2 ns margin on the placement estimate. Here the
 # macros' cell delays are derated by another 6.2%, 0.4 ns on the read data,
 # so that the repairs aim at 0.6 ns. Sign-off's modes keep the common derate.
-set_timing_derate -late -cell_delay 1.115 [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
+set ::sram_read_derate 1.115
+set_timing_derate -late -cell_delay $::sram_read_derate [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*" *]
 
 # Transmit ports before the tree
 # TX_CLK is forwarded from RX_CLK through the clock tree, so until the tree

@@ -30,6 +30,10 @@ detailed_placement
 source [file join [file dirname [info script]] macro_pin_drivers.tcl]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+# The SRAM diodes back beside their pins and gates after global route's
+# repairs, the drivers and the hold buffers (sram_diodes.tcl)
+source [file join [file dirname [info script]] sram_diodes.tcl]
+rehome_sram_diodes
 clear_blocked_square
 join_regions
 detailed_placement

@@ -14,8 +14,19 @@
 # pins, which drives those pins and their antenna diodes. The long wire then
 # ends at a standard cell, whose limit the flow's repairs keep. Clock pins
 # are the tree's.
+#
+# The estimate read some of these pins low: on run 28 bank 3's A_DIN[20]
+# read 0.33 ns on the global route and 0.70 ns at sign-off, its driver (a
+# buf_2 from placement) 420 um away along the pin row and its diode 124 um
+# the other way. So a pin whose driver stands over macro_pin_reach from it
+# gets a driver too, whatever its estimate: 168 pins on run 28's final
+# database. Each new driver goes to the free spot nearest its place
+# (flow/spots.tcl), since the rows off the pin edges are full in places
+# and the legalizer carried cells there up to 100 um along them.
 set macro_pin_slew 0.45
+set macro_pin_reach 350.0
 set ::macro_pin_cell sg13g2_buf_4
+source [file join [file dirname [info script]] spots.tcl]
 
 
 # A buffer at x y (database units) in front of the given loads (database
@@ -40,6 +51,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set over_nets [dict create]
 set checked 0
 set over 0
+set far 0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction==input"] {
     if {[string match *CLK [get_property $pin lib_pin_name]]} {
         continue
@@ -51,10 +63,21 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
     }
     incr checked
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $macro_pin_slew} {
-        continue
+    set box [$term getBBox]
+    set reach 0.0
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            set driver_box [$driver getBBox]
+            set reach [expr {max($reach, double(abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])) / $dbu)}]
+        }
     }
-    incr over
+    if {$reach > $macro_pin_reach} {
+        incr far
+    } elseif {$slew eq "" || $slew <= $macro_pin_slew} {
+        continue
+    } else {
+        incr over
+    }
     dict set over_nets [$net getName] $net
     dict set sta_nets [$net getName] [get_nets -of_objects $pin]
 }
@@ -164,5 +187,22 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
     incr repeaters
 }
 global_connect
-utl::info FLW 919 [format "%d of %d SRAM input pins over %.2f ns of slew, on %d nets: %d drivers beside the pins; %d repeaters at outputs over %.0f fF" \
-    $over $checked $macro_pin_slew [dict size $over_nets] $input_drivers $repeaters [expr {$macro_output_cap * 1e15}]]
+
+# The new drivers and repeaters on free spots beside their place
+set block [ord::get_db_block]
+spot_grid $block
+set placed 0
+set stranded 0
+foreach inst [$block getInsts] {
+    if {![regexp {macro_pin_buf_([0-9]+)$} [$inst getName] -> index] || $index < $first} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {[move_to_spot $block $inst $x $y 12 300] < 0} {
+        incr stranded
+    } else {
+        incr placed
+    }
+}
+utl::info FLW 919 [format "%d of %d SRAM input pins over %.2f ns of slew and %d with a driver over %.0f um away, on %d nets: %d drivers beside the pins; %d repeaters at outputs over %.0f fF; %d on free spots, %d left to the legalizer" \
+    $over $checked $macro_pin_slew $far $macro_pin_reach [dict size $over_nets] $input_drivers $repeaters [expr {$macro_output_cap * 1e15}] $placed $stranded]
