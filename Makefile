@@ -94,12 +94,19 @@ ifeq ($(ECO_SOURCE),base)
 	signoff run $(CONFIG) -D stage=base --only parasitics --out $(PRE_ECO) || test -f $(PRE_ECO)/parasitics/slow_1p08V_125C.spef
 endif
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/eco_unchanged
 	cp $(ECO_INPUT)/1_2_yosys.v $(ECO_INPUT)/1_synth.sdc $(ECO_RESULTS)/
 	ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_RESULTS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_CONSTRAINTS=$(CURDIR)/constraints/flow.sdc \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -no_splash -threads $(ECO_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	# With nothing to repair (flow/eco.tcl writes eco_unchanged) the ECO's
+	# database is the routed one, and so are its final files.
+	if [ -f $(ECO_RESULTS)/eco_unchanged ]; then \
+		cp $(ECO_INPUT)/6_final.* $(ECO_RESULTS)/; \
+	else \
+		$(ORFS) FLOW_VARIANT=eco do-6_report do-gds; \
+	fi
 
 # The final GDS with the seal ring and density fill added, in a folder named
 # after the stage, as sign-off reads it (signoff/delgany.toml). STAGE=base

@@ -82,11 +82,17 @@ set_false_path -hold -from [get_clocks SCK] -to [get_clocks {CLK RX_CLK}]
 # times them against CLK. Under the one-period crossing bound they read
 # 0.40 ns short in run 22 (RX_DATA[10] into a decoder's chain head), behind
 # the delay that hold repair in shift puts on them. They keep a bound, as
-# every crossing must, of two core periods. Before scan replacement there
-# are no SCD pins.
-set scan_data_pins [get_pins -quiet -hierarchical */SCD]
+# every crossing must, of two core periods: every path launched by RX_CLK
+# (the receive inputs and the link registers) into the SCD pin of a CLK or
+# SCK flop, which carries nothing in these modes either. The bound names
+# the clock and not the ports: with a bound from the ports themselves
+# (commit 15e4a9c), sign-off's crossing check took the receive inputs for
+# asynchronous and listed their own port registers as 24 crossings without
+# an entry (run 29). Paths into RX_CLK flops' SCD pins stay timed in RX_CLK.
+# Before scan replacement there are no SCD pins.
+set scan_data_pins [get_pins -quiet -of_objects [all_registers -clock [get_clocks {CLK SCK}]] -filter "lib_pin_name == SCD"]
 if {[llength $scan_data_pins]} {
-    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $receive_inputs -to $scan_data_pins
+    set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks RX_CLK] -to $scan_data_pins
 }
 
 # SPI_CS_N also feeds the csr synchronizer that arms the SPI slave. Its bound

@@ -128,6 +128,10 @@ if {$setup_slack >= 0 && $read_slack >= 0.55 && $hold_slack >= 0 && [llength $li
     unset_path_exceptions -to $transmit_outputs
     write_db [file join $::env(ECO_OUT) 6_1_fill.odb]
     write_sdc [file join $::env(ECO_OUT) 6_1_fill.sdc]
+    set marker [open [file join $::env(ECO_OUT) eco_unchanged] w]
+    puts $marker [format "setup %.3f ns, SRAM read data %.3f ns, hold %.3f ns, 0 pins over a limit" \
+        $setup_slack $read_slack $hold_slack]
+    close $marker
     exit
 }
 
