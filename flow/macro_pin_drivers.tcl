@@ -64,6 +64,18 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"]
     incr checked
     set slew [get_property $pin slew_max]
     set box [$term getBBox]
+    # A pin held by a tie cell carries a constant: it needs no driver, and
+    # a buffer there would leave it untimed but not held by a tie (run 29:
+    # bank 2's A_BM[59], found by scripts/check_sram_paths.tcl).
+    set tied 0
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+        }
+    }
+    if {$tied} {
+        continue
+    }
     set reach 0.0
     foreach driver [$net getITerms] {
         if {[$driver isOutputSignal]} {
