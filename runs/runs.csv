@@ -44,3 +44,6 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 43,016,global route,0.007,0.0,0.037,0,,,run 28 (run 27's placement; flow of commit da0fddb): repair on the estimate scaled to sign-off (127 setup endpoints); 35 and 18 SRAM input drivers and 10 output repeaters; estimate at 1.2 R and C (hold at fast)
 44,016,detailed route,0.010,0.0,0.036,0,1,1361700,run 28: sign-off's timing and layout groups on the flow's final database; recovery +0.155; read capture +0.565 (own check); clock slew 547 ps on 3 pins; slew 6 and capacitance 3 SRAM pins; antenna 1 net; a Metal5 short (net41206); routing 104 min and five antenna rounds
 45,016,drc,,,,,1,,run 27's GDS (sign-off drc alone): main rules pass (Slt.c.TM2 gone with the 26 um straps); density M5Fil.h 1 window at 24.946%; extra decks 1 to 5 pass; extra deck 0 timed out at 180 min
+46,017,global route,0.02,,0.10,0,,,run 29 (whole flow of commit c4cf7d6 from the base synthesis; Makefile thread counts): no overflow; setup repaired from -0.391 to +0.090 ns on the scaled estimate; the hold session's 222 SRAM input drivers and 5 repeaters on free spots; SRAM diodes within 37 um of their pins
+47,017,detailed route,-0.026,-0.053,-0.0175,0,0,1366800,run 29: whole sign-off run without the ECO (build/signoff/r29): setup -0.026 ns on 3 endpoints; hold -0.0056 (fast) and -0.0175 ns (shift at slow); clock slew; SRAM pin slew and capacitance; antenna and routing short pass; lvs passes; routing 65 min with one antenna round; drc not ended when recorded
+48,017,eco,-0.269,-1.364,-0.0271,0,0,1368100,ECO on run 29 (commit c4cf7d6; 4 threads; 51 min): sign-off's timing and layout groups (build/signoff/eco29_timing): setup worse (11 endpoints); hold unchanged
