@@ -307,3 +307,30 @@ Not done
   estimate and the routed hold of the scan hops and SCAN_EN, and the late
   tree branch of ``u_csr`` (or the buffer chain of drive 1 in copy 1's
   scheduler) for setup. Not tried.
+
+Run 28's drc
+------------
+
+Sign-off's drc on run 28's GDS, the first with the Metal5 fill pass of
+commit de21012 (``--only drc -j 4``, build/signoff/r28_drc, 14,563 s beside
+run 29's flow and sign-off):
+
+.. code-block:: text
+
+   pass gds/wires 0 shapes of the database are missing from the GDS
+   pass gds/cells 0 cells differ between the GDS and the database
+   pass deck ran 863 KLayout rules, density; markers in .../r28_drc/drc
+   fail pending/* nothing fails under the pending row delgany:drc: remove the row
+
+Run 27's density window (M5Fil.h, 24.946%) is closed, and the extra
+rules' deck 0 ended and passed: it took about 4 h on one core beside other
+work (10,408 s on run 21 with the machine less loaded). The drc row is
+gone from signoff/pending.
+
+Hand-off views from run 29
+--------------------------
+
+``make views STAGE=r29 VIEW_EXTRACTION=build/signoff/r29
+VIEWS=build/views29`` built and checked all 20 views in 106 s (GDS, both
+netlists, SPEF and Liberty for each corner, SDC for each mode, LEF, pad
+list). They are not the release's views: run 29 is not a run of record.

@@ -47,3 +47,4 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 46,017,global route,0.02,,0.10,0,,,run 29 (whole flow of commit c4cf7d6 from the base synthesis; Makefile thread counts): no overflow; setup repaired from -0.391 to +0.090 ns on the scaled estimate; the hold session's 222 SRAM input drivers and 5 repeaters on free spots; SRAM diodes within 37 um of their pins
 47,017,detailed route,-0.026,-0.053,-0.0175,0,0,1366800,run 29: whole sign-off run without the ECO (build/signoff/r29): setup -0.026 ns on 3 endpoints; hold -0.0056 (fast) and -0.0175 ns (shift at slow); clock slew; SRAM pin slew and capacitance; antenna and routing short pass; lvs passes; routing 65 min with one antenna round; drc not ended when recorded
 48,017,eco,-0.269,-1.364,-0.0271,0,0,1368100,ECO on run 29 (commit c4cf7d6; 4 threads; 51 min): sign-off's timing and layout groups (build/signoff/eco29_timing): setup worse (11 endpoints); hold unchanged
+49,017,drc,,,,,0,,run 28's GDS with the Metal5 fill pass of commit de21012 (sign-off drc alone; 14,563 s beside other runs): every item passes (863 rules and density; the extra rules' deck 0 ended)

@@ -32,8 +32,9 @@ placement, grid, macros, parasitics, corners and the SDC items, with no
 router short; those were run 28's open classes. Left open on run 29: setup
 -0.026 ns on 3 endpoints, hold -0.0056 ns at fast on one scan hop and
 -0.0175 ns at slow in shift on 4 scan enables, and the top-layer item of
-routing, a `tool:` row. Its drc had not ended when this was written, and
-its crossing item failed under the constraints of commit 15e4a9c; commit
+routing, a `tool:` row. Its drc had not ended when this was written (run
+28's GDS passes every drc item, the Metal5 density window and the extra
+rules' deck 0 included), and its crossing item failed under the constraints of commit 15e4a9c; commit
 8df28bb rewrites that bound and the crossing, constrained and exceptions
 items then pass on run 29 (build/signoff/r29_cons). The netlist
 simulations on run 29 pass; the layout checks pass but for one SRAM pin
@@ -79,7 +80,7 @@ commit 1e6dd05, runs/013).
 | static IR drop per rail | at most 3%, fed at the pads | passes | sign-off `power`, `ir`, run 29 |
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 29 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | size, structure, equiv and rtl pass; crossings failed under the constraints of commit 15e4a9c (24 unlisted, the receive ports taken for asynchronous) and pass with commit 8df28bb | sign-off, run 29 (build/signoff/r29, build/signoff/r29_cons) |
-| DRC | sign-off | run 29's had not ended when this was written. Run 27's GDS (11,304 s): the main rules pass, so run 21's Slt.c.TM2 is gone with the 26 um straps; density M5Fil.h, one 800 um window at 24.946% of Metal5 against 25% (fill pass in commit de21012, not yet through a finished drc); Pad.fR on the kit's bond pads noted by sign-off and not counted | sign-off `drc`, run 27 (build/signoff/r27_drc) |
+| DRC | sign-off | every item passes on run 28's GDS with seal ring and fill (14,563 s beside other runs): the main rules, density (the Metal5 fill pass of commit de21012 closes run 27's window at 24.946%) and all six decks of the extra rules, deck 0 included; Pad.fR on the kit's bond pads noted by sign-off and not counted. Run 29's drc had not ended when this was written | sign-off `drc`, run 28 (build/signoff/r28_drc) |
 | LVS | sign-off | every item (22) passes on run 29's GDS with seal ring and fill (3,242 s) | sign-off `lvs`, run 29 |
 | SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.592 ns in func and bist, address +2.02 ns and write data +2.97 ns in func; the func check fails on bank 2's A_BM[59], left untimed behind a new driver on its tie cell's net (open; fixed in commit 74676a7, not yet run) | `scripts/check_sram_paths.tcl` on run 29's extraction |
 | IR drop and current density at the pads | 3%, kit DC limits | 0.59% on VDD and 0.58% on VSS, at most 43.5% of the limit; every pad's straps carry the rail's whole cell current (157.5 mA on VDD) | `scripts/check_supply.tcl`, run 29 |
@@ -140,12 +141,10 @@ under Open.
   pin driver behind a tie cell) come after run 29 and have not been
   through a flow run; 8df28bb's sign-off items were run on run 29's
   database.
-- Run 29's drc had not ended when this was written; run 28's drc on the
-  GDS with the Metal5 fill pass of commit de21012 ran beside it. Until one
-  ends, the Metal5 density window of run 27 (24.946% against 25%) is not
-  shown closed, and the extra rules' deck 0 has not ended on any GDS since
-  run 21. `scripts/finish_gds.py` prints a window under the kit's minimum
-  as a note and does not stop.
+- Run 29's drc had not ended when this was written (its one-core deck 0
+  took 4 h 3 min on run 28's GDS beside other runs). Run 28's GDS passes
+  every drc item. `scripts/finish_gds.py` prints a density window under
+  the kit's minimum as a note and does not stop.
 - A whole `make signoff` from a clean checkout in one go has not been run.
   From run 29's stage times (2 h 22 min from synthesis to the finished
   GDS, about 15 min for a clean ECO pass, 2 h 54 min for sign-off on run
