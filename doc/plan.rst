@@ -615,7 +615,10 @@ and 0.1 ns of hold in hand, and 20% below the slew and capacitance limits.
 The SRAMs' cell delays are derated by another 6.2% in the flow's
 constraints, so that the read capture, which must keep 0.5 ns at
 sign-off, is repaired to about 0.6 ns. What is left after routing goes to
-the timing ECO (``flow/eco.tcl``) on sign-off's extraction.
+the timing ECO (``flow/eco.tcl``) on sign-off's extraction, which passes a
+database that is already clean there on unchanged. On runs 27 and 29 the
+ECO made setup worse than it found it (runs/014, runs/017), so the flow is
+meant to close by itself.
 
 SRAM antenna diodes
 -------------------
