@@ -334,3 +334,34 @@ Hand-off views from run 29
 VIEWS=build/views29`` built and checked all 20 views in 106 s (GDS, both
 netlists, SPEF and Liberty for each corner, SDC for each mode, LEF, pad
 list). They are not the release's views: run 29 is not a run of record.
+
+A stricter antenna probe on run 29
+----------------------------------
+
+Sign-off reads no antenna values for the macros' pins, so the SRAM diodes
+are judged by no sign-off item. ``signoff help closing`` (ihp-sg13g2)
+gives a stricter copy of the kit's antenna deck, made at run time with
+``sed`` from ``$PDK_ROOT``, which counts a diode only on the layers that
+already join it to the gate, and says that ratios up to 220 against the
+limit of 200 may stand. Run once on run 29's finished GDS (KLayout, 2
+threads, 51 min; the deck and its report stay outside the repository):
+24 markers, which are 2 gates, each marked on Metal4 and on every layer
+above it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate at (um)
+     - cumulative ratio to Metal4
+     - of it on Metal3, Metal4
+   * - 1,079, 1,809 (the rows over bank 1's pin edge)
+     - 200.3
+     - 117.0, 82.1
+   * - 1,421, 1,052 (copy 0's south decoder band)
+     - 200.4
+     - 0.5, 198.9
+
+Both are 0.2% over 200, well inside the 220 that the help allows. Which
+nets they are was not looked up. This is a probe and not a project check:
+no script of the project runs it, and it has not been seen to fail on a
+bad input.

@@ -162,8 +162,9 @@ under Open.
 - The SRAM antenna diodes are checked by no sign-off item: sign-off reads
   no antenna values for the macros' pins. A stricter copy of the kit's
   antenna deck, which counts a diode only where a layer already joins it,
-  was run on run 29's GDS as a probe (runs/017); it is not a project
-  check.
+  was run once on run 29's GDS as a probe: 2 gates at ratios 200.3 and
+  200.4 against 200, inside the 220 that `signoff help closing` says may
+  stand (runs/017). It is not a project check.
 - The supply check reads each feed point's current at the node nearest
   it, and sign-off feeds each point over a 30 um box that may hold more
   than one node: on run 21 the five VDD feed nodes carry 29.2 mA together.
