@@ -192,67 +192,144 @@ proc split_slow_clock_sinks {limit_ns radius_um cell prefix} {
 # state_q[95] and four leaf buffers in the south queue bands hung on
 # clkbuf_8_96_0, which stood above bank 1, 484 um away, and sign-off read
 # 547 ps of clock slew at typ on its pins; 284 tree buffers stood over 50 um
-# outside their sinks' box. Each tree buffer over limit_um outside that box
-# goes to the free spot nearest its sinks' centre (flow/spots.tcl).
+# outside their sinks' box.
+#
+# A buffer's detour is the wire it adds between its driver and its sinks'
+# box: the distance from the driver to the buffer and from the buffer to the
+# box, less the distance from the driver to the box. Run 29's tree, after a
+# single pass that measured each buffer against its sinks alone, still
+# crossed bank 1 and bank 2 four times between clkbuf_4_6_1 and the leaf of
+# u_csr's control register (clkbuf_7_49_0 stood 582 um above its sinks,
+# beside its parent's parent), which made that leaf 1.4 ns later than the
+# capturing one and left setup at -0.026 ns. So a buffer whose detour is
+# over twice limit_um goes to the free spot nearest the point of its sinks'
+# box closest to its driver, or, with a single sink (a repeater), halfway
+# there from the driver. Passes repeat until no buffer moves, since a move
+# changes its parent's sinks and its children's driver.
+proc clock_pin_centre {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_box_distance {x y x0 y0 x1 y1} {
+    return [expr {max(0, max($x0 - $x, $x - $x1)) + max(0, max($y0 - $y, $y - $y1))}]
+}
+
+proc clock_buffer_detour {inst} {
+    set output [$inst findITerm X]
+    set input [$inst findITerm A]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+        return {}
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [clock_pin_centre $iterm]
+        }
+    }
+    if {$driver eq ""} {
+        foreach bterm [[$input getNet] getBTerms] {
+            set driver [clock_pin_centre $bterm]
+        }
+    }
+    if {$driver eq ""} {
+        return {}
+    }
+    set sinks 0
+    set x0 ""
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} {
+            continue
+        }
+        lassign [clock_pin_centre $iterm] x y
+        if {$x0 eq ""} {
+            lassign [list $x $y $x $y] x0 y0 x1 y1
+        }
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+        incr sinks
+    }
+    if {!$sinks} {
+        return {}
+    }
+    lassign $driver dx dy
+    lassign [clock_pin_centre $inst] bx by
+    set to_driver [expr {abs($bx - $dx) + abs($by - $dy)}]
+    set detour [expr {$to_driver + [clock_box_distance $bx $by $x0 $y0 $x1 $y1] - [clock_box_distance $dx $dy $x0 $y0 $x1 $y1]}]
+    set ex [expr {min(max($dx, $x0), $x1)}]
+    set ey [expr {min(max($dy, $y0), $y1)}]
+    if {$sinks == 1} {
+        set ex [expr {($ex + $dx) / 2}]
+        set ey [expr {($ey + $dy) / 2}]
+    }
+    return [list $detour $ex $ey]
+}
+
 proc return_clock_buffers {limit_um} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     spot_grid $block
-    set limit [expr {$limit_um * $dbu}]
-    set moved 0
-    set failed 0
-    set far 0
-    set farthest 0.0
+    set limit [expr {2 * $limit_um * $dbu}]
+    set buffers {}
     foreach inst [$block getInsts] {
-        if {![string match clkbuf_* [$inst getName]]} {
-            continue
-        }
-        set output [$inst findITerm X]
-        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            continue
-        }
-        set sinks 0
-        set sum_x 0.0
-        set sum_y 0.0
-        set x0 ""
-        foreach iterm [[$output getNet] getITerms] {
-            if {[$iterm getInst] eq $inst} {
-                continue
-            }
-            set box [$iterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            if {$x0 eq ""} {
-                lassign [list $x $y $x $y] x0 y0 x1 y1
-            }
-            set x0 [expr {min($x0, $x)}]
-            set y0 [expr {min($y0, $y)}]
-            set x1 [expr {max($x1, $x)}]
-            set y1 [expr {max($y1, $y)}]
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            incr sinks
-        }
-        if {!$sinks} {
-            continue
-        }
-        set box [$inst getBBox]
-        set bx [expr {([$box xMin] + [$box xMax]) / 2}]
-        set by [expr {([$box yMin] + [$box yMax]) / 2}]
-        set outside [expr {max(0, max($x0 - $bx, $bx - $x1)) + max(0, max($y0 - $by, $by - $y1))}]
-        if {$outside <= $limit} {
-            continue
-        }
-        incr far
-        set farthest [expr {max($farthest, double($outside) / $dbu)}]
-        set cx [expr {round($sum_x / $sinks - [$box getDX] / 2)}]
-        set cy [expr {round($sum_y / $sinks - [$box getDY] / 2)}]
-        if {[move_to_spot $block $inst $cx $cy 20 400] < 0} {
-            incr failed
-        } else {
-            incr moved
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend buffers $inst
         }
     }
-    utl::info FLW 916 [format "%d clock buffers over %.0f um outside their sinks' box (up to %.0f um), %d moved beside their sinks, %d without a free spot" \
-        $far $limit_um $farthest $moved $failed]
+    set first_far -1
+    set first_worst 0.0
+    set moved 0
+    set failed 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set far 0
+        set worst 0.0
+        set moved_now 0
+        set failed_now 0
+        foreach inst $buffers {
+            set measure [clock_buffer_detour $inst]
+            if {$measure eq ""} {
+                continue
+            }
+            lassign $measure detour ex ey
+            if {$detour <= $limit} {
+                continue
+            }
+            incr far
+            set worst [expr {max($worst, double($detour) / $dbu)}]
+            lassign [clock_pin_centre $inst] bx by
+            if {abs($bx - $ex) + abs($by - $ey) < 20 * $dbu} {
+                continue
+            }
+            set box [$inst getBBox]
+            set cx [expr {round($ex - [$box getDX] / 2.0)}]
+            set cy [expr {round($ey - [$box getDY] / 2.0)}]
+            if {[move_to_spot $block $inst $cx $cy 20 400] < 0} {
+                incr failed_now
+            } else {
+                incr moved_now
+            }
+        }
+        if {$first_far < 0} {
+            set first_far $far
+            set first_worst $worst
+        }
+        incr moved $moved_now
+        set failed $failed_now
+        if {!$moved_now} {
+            break
+        }
+    }
+    set left 0
+    set left_worst 0.0
+    foreach inst $buffers {
+        set measure [clock_buffer_detour $inst]
+        if {$measure ne "" && [lindex $measure 0] > $limit} {
+            incr left
+            set left_worst [expr {max($left_worst, double([lindex $measure 0]) / $dbu)}]
+        }
+    }
+    utl::info FLW 916 [format "%d tree buffers with a detour over %.0f um (up to %.0f um); %d moves in %d passes, %d without a free spot; %d left over it (up to %.0f um)" \
+        $first_far [expr {2 * $limit_um}] $first_worst $moved [expr {$pass + 1}] $failed $left $left_worst]
 }

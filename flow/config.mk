@@ -99,7 +99,13 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair after the tree and after global route aims 0.15 ns above the
+# check. On run 29 the hold session left 0.10 ns on the global route's
+# estimate, and the routed chip missed hold by 0.0175 ns at the slow corner
+# in shift (SCAN_EN into bank 1's bist_data registers) and by 0.0056 ns at
+# fast (a scan hop in copy 0's north decoder): the routed wires took up to
+# 0.12 ns from the estimate.
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.2
 # The design repairs after placement and after the tree keep 20% below the
 # slew and capacitance limits. With no margin, run 19 passed them on the
