@@ -237,13 +237,16 @@ ci: mutants upsets place early check-floorplan own-checks
 SIM := $(BUILD)/sim
 SIGNOFF_OUT := $(BUILD)/signoff/delgany
 SIGNOFF_JOBS ?= 6
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, as the
+# run of record does.
+SIGNOFF_FLAGS ?=
 
 signoff: gds
 	status=0; \
 	mkdir -p $(SIM); \
 	( $(MAKE) --no-print-directory own-sims > $(SIM)/own_sims.log 2>&1; echo $$? > $(SIM)/own_sims.rc ) & \
 	sims=$$!; \
-	signoff run $(CONFIG) -D stage=$(STAGE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(CONFIG) -D stage=$(STAGE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-layout || status=1; \
 	wait $$sims; \
 	cat $(SIM)/own_sims.log; \
