@@ -87,6 +87,7 @@ PRE_ECO := $(BUILD)/signoff/pre_eco
 ECO_SOURCE ?= base
 ECO_SPEF_DIR ?= $(PRE_ECO)/parasitics
 ECO_CORES ?= 4
+ECO_TARGETS := $(ECO_RESULTS)/targets
 ECO_INPUT := $(BUILD)/flow/results/ihp-sg13g2/delgany/$(ECO_SOURCE)
 
 eco: $(if $(filter base,$(ECO_SOURCE)),final)
@@ -94,9 +95,18 @@ ifeq ($(ECO_SOURCE),base)
 	signoff run $(CONFIG) -D stage=base --only parasitics --out $(PRE_ECO) || test -f $(PRE_ECO)/parasitics/slow_1p08V_125C.spef
 endif
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/eco_unchanged
+	rm -rf $(ECO_RESULTS)/eco_unchanged $(ECO_TARGETS)
+	mkdir -p $(ECO_TARGETS)
 	cp $(ECO_INPUT)/1_2_yosys.v $(ECO_INPUT)/1_synth.sdc $(ECO_RESULTS)/
-	ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_RESULTS) \
+	# What misses on sign-off's extraction, one session for each of
+	# sign-off's modes and corners (flow/eco_targets.tcl), ECO_CORES at a time
+	for mode in func bist shift; do for corner in $(VIEW_CORNERS); do echo $$mode $$corner; done; done | \
+	xargs -P $(ECO_CORES) -n 2 sh -c 'ECO_MODE=$$0 ECO_CORNER=$$1 ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+		ECO_TARGETS=$(ECO_TARGETS)/$${0}_$$1.tsv PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+		openroad -no_init -no_splash -threads 1 -exit flow/eco_targets.tcl > $(ECO_LOGS)/targets_$${0}_$$1.log 2>&1 \
+		|| { tail -5 $(ECO_LOGS)/targets_$${0}_$$1.log; exit 255; }'
+	grep -h "FLW-0903" $(ECO_LOGS)/targets_*.log
+	ECO_ODB=$(ECO_INPUT)/6_final.odb ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_RESULTS) ECO_TARGETS_DIR=$(ECO_TARGETS) \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 FLOW_CONSTRAINTS=$(CURDIR)/constraints/flow.sdc \
 	MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	openroad -no_init -no_splash -threads $(ECO_CORES) -exit flow/eco.tcl 2>&1 | tee $(ECO_LOGS)/eco.log

@@ -578,9 +578,16 @@ run 28, 284 tree buffers stood over 50 um outside their sinks' box, and
 copy 2's queue register ``state_q[95]`` hung on a buffer 484 um away, with
 547 ps of clock slew at typ at sign-off. So a tree buffer joins the region
 it stands in before that legalization (``flow/clock_tree_pre.tcl``), and
-after it every tree buffer over 50 um outside its sinks' box goes to the
-free spot nearest their centre (``flow/clock_repair.tcl``,
-``flow/spots.tcl``), before the gates above are aligned.
+after it every tree buffer whose detour is over 100 um goes to a free spot
+(``flow/clock_repair.tcl``, ``flow/spots.tcl``), before the gates above are
+aligned. The detour is the wire that a buffer adds between its driver and
+its sinks' box; a buffer over the limit goes to the point of that box
+nearest its driver, or, with one sink, halfway there. The passes repeat
+until none moves, since each move changes a parent's sinks and a child's
+driver. Run 29 measured each buffer against its sinks alone, once, and its
+tree still crossed banks 1 and 2 four times on the way to the leaf of
+``u_csr``'s control register, which came 1.4 ns after the capturing leaf
+and left setup at -0.026 ns (runs/017).
 
 RX_CLK has its own tree over both links' registers and the receive FIFO's
 gated entries. TX_CLK leaves through an inverter that the tree builder
@@ -615,10 +622,19 @@ and 0.1 ns of hold in hand, and 20% below the slew and capacitance limits.
 The SRAMs' cell delays are derated by another 6.2% in the flow's
 constraints, so that the read capture, which must keep 0.5 ns at
 sign-off, is repaired to about 0.6 ns. What is left after routing goes to
-the timing ECO (``flow/eco.tcl``) on sign-off's extraction, which passes a
-database that is already clean there on unchanged. On runs 27 and 29 the
-ECO made setup worse than it found it (runs/014, runs/017), so the flow is
-meant to close by itself.
+the timing ECO on sign-off's extraction. One session for each of
+sign-off's modes and corners times the routed chip as sign-off does (one
+corner loaded, the mode's constraints, on-chip variation, the extraction)
+and lists the setup and hold endpoints under 0.03 ns, trying cells of
+larger drive on each setup path there (``flow/eco_targets.tcl``). The ECO
+(``flow/eco.tcl``) passes a database without a miss on unchanged;
+otherwise it sizes up the cells that the lists chose, puts a buffer in
+front of each hold endpoint that has the setup slack for it, legalizes the
+new cells with every other cell locked, and routes again only the nets
+whose pins changed. On runs 27 and 29 the ECO had repaired the whole chip
+on the placement estimate and the flow's constraints instead, where it
+chased misses that sign-off did not report and made setup worse
+(runs/014, runs/017).
 
 SRAM antenna diodes
 -------------------

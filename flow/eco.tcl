@@ -1,16 +1,23 @@
 # Timing ECO on the routed chip
 #
 #   ECO_ODB=6_final.odb ECO_SPEF_DIR=signoff/parasitics ECO_OUT=results/eco \
+#   ECO_TARGETS_DIR=results/eco/targets \
 #       openroad -no_init -threads N -exit flow/eco.tcl
 #
-# Sign-off's own extraction gives the starting slack. The repairs time new
-# and changed nets from their placement (the resizer cannot buffer on
-# extracted parasitics alone: run 16's first ECO fell back to wire-load
-# models and inserted no buffer in setup repair), at the slow corner for
-# setup and at slow and fast for hold. Repairs move and add cells, and only
-# the nets whose pins changed, and the nets that cross a gcell where global
-# route overflows, are routed again. Writes 6_1_fill.odb and .sdc for the
-# flow's final report and GDS.
+# Sign-off's own extraction gives the slack, and flow/eco_targets.tcl lists
+# what misses on it in each of sign-off's modes and corners (one file per
+# mode and corner in ECO_TARGETS_DIR, written before this session). The
+# ECO changes only what those lists name: cells on a setup path sized up,
+# as tried there on the extraction, and a buffer in front of each hold
+# endpoint. The new and changed cells are legalized with every other cell
+# locked, and only the nets whose pins changed, and the nets that cross a
+# gcell where global route overflows, are routed again. Writes 6_1_fill.odb
+# and .sdc for the flow's final report and GDS.
+#
+# Runs 27 and 29 repaired the whole chip instead, timed on the placement
+# estimate under the flow's constraints: the repair chased misses that
+# sign-off did not report, rerouted about a thousand nets, and made setup
+# worse (run 29: -0.026 to -0.269 ns on 11 endpoints, runs/017).
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir checks.tcl]
@@ -39,6 +46,7 @@ foreach {corner cells pads macros} $corners {
 }
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 read_sdc [file join $flow_dir flow.sdc]
@@ -118,6 +126,81 @@ foreach line [split $limit_report "\n"] {
     lappend limit_pins $pin
 }
 set limit_pins [lsort -unique $limit_pins]
+
+# Sign-off's view of setup and hold: the target lists of every mode and
+# corner (flow/eco_targets.tcl). A list that is missing or holds a line
+# that does not parse stops the ECO.
+set target_modes {func bist shift}
+set target_corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
+if {![info exists ::env(ECO_TARGETS_DIR)]} {
+    utl::error FLW 904 "ECO_TARGETS_DIR is not set"
+}
+set sizes [dict create]
+set hold_need [dict create]
+set hold_room [dict create]
+set setup_misses [dict create]
+set signoff_setup ""
+set signoff_hold ""
+foreach mode $target_modes {
+    foreach corner $target_corners {
+        set file [file join $::env(ECO_TARGETS_DIR) ${mode}_$corner.tsv]
+        if {![file readable $file]} {
+            utl::error FLW 905 "no ECO targets $file"
+        }
+        set channel [open $file]
+        set lines [split [string trimright [read $channel] "\n"] "\n"]
+        close $channel
+        foreach line $lines {
+            if {$line eq ""} {
+                continue
+            }
+            set fields [split $line "\t"]
+            switch -- [lindex $fields 0] {
+                setup {
+                    lassign $fields - pin slack
+                    if {$signoff_setup eq "" || $slack < $signoff_setup} {
+                        set signoff_setup $slack
+                    }
+                    dict set setup_misses $pin 1
+                }
+                size {
+                    lassign $fields - inst master
+                    if {![dict exists $sizes $inst]
+                            || [regsub {.*_} $master {}] > [regsub {.*_} [dict get $sizes $inst] {}]} {
+                        dict set sizes $inst $master
+                    }
+                }
+                hold {
+                    lassign $fields - pin slack setup
+                    if {$signoff_hold eq "" || $slack < $signoff_hold} {
+                        set signoff_hold $slack
+                    }
+                    set key [list $pin [string index $corner 0]]
+                    set need [expr {0.03 - $slack}]
+                    if {![dict exists $hold_need $key] || $need > [dict get $hold_need $key]} {
+                        dict set hold_need $key $need
+                    }
+                    if {![dict exists $hold_room $pin] || $setup < [dict get $hold_room $pin]} {
+                        dict set hold_room $pin $setup
+                    }
+                }
+                default {
+                    utl::error FLW 906 "unparsed line in $file: $line"
+                }
+            }
+        }
+    }
+}
+# With no line under a list's margin, its worst slack is at least the margin
+foreach name {signoff_setup signoff_hold} {
+    if {[set $name] eq ""} {
+        set $name 0.03
+    }
+}
+utl::info FLW 907 [format "sign-off's modes on the extraction: setup %.4f ns on %d endpoints under 0.03 ns (%d cells to size up), hold %.4f ns on %d endpoints under 0.03 ns" \
+    $signoff_setup [dict size $setup_misses] [dict size $sizes] $signoff_hold [dict size $hold_room]]
+set setup_slack $signoff_setup
+set hold_slack $signoff_hold
 utl::info FLW 914 [format "on the extraction: setup %.3f ns, SRAM read data %.3f ns, hold %.3f ns, %d core pins over a slew or capacitance limit" \
     $setup_slack $read_slack $hold_slack [llength $limit_pins]]
 # The read data's figure here came out 0.04 ns above the project's own
@@ -199,76 +282,70 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_UM)] && $::env(ECO_CLOCK_SPLIT_UM) ne ""}
 
 # Repair
 #
-# New and changed nets are timed from their placement from here on, with
-# the flow's slew target of 0.75 ns (flow/flow.sdc) and the flow's wire
-# estimate (flow/wire_rc.tcl), which matched sign-off's extraction of run 17
-# at the median endpoint. Run 17's second ECO timed wires at 1.4 times the
-# capacitance and 1.3 times the resistance, read about 0.8 ns pessimistic
-# at the median, and added 1,219 buffers in one pass.
-#
-# Slew and capacitance first (sign-off's electrical check), then setup and
-# hold. The transmit ports are left out, as after the tree: with both corners
-# loaded the forwarded TX_CLK takes the other corner's latency.
-#
-# Setup is repaired with SCAN_EN low, as sign-off holds it in func and bist:
-# with it free the scan-enable paths are timed at the core period, which no
-# mode uses (in shift CLK runs at 40 ns). Hold is repaired with it free, and
-# with the tester's earliest input change against CLK (shift.sdc: 2 ns after
-# the rise at the pins) on the inputs that carry scan data and test
-# stimuli, so that the scan inputs' hold in shift is repaired too; only a
-# minimum delay is added, so no setup path is added.
-#
-# Slew and capacitance are repaired once on sign-off's extraction before
-# that: run 18's global route met its overflow by detours, so 283 nets are
-# routed more than twice their pins' box and 300 um longer (up to 4.2 mm
-# for 0.54 mm), and the placement estimate saw 0.12 pF where sign-off
-# extracted 1.03 pF (bank 1's BIST address). New nets have no extracted
-# parasitics in this pass; the estimate below times them.
-if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
-    utl::warn FLW 989 "repair_design on the extraction stopped: $message"
-}
-source [file join $flow_dir wire_rc.tcl]
-estimate_parasitics -placement
-report_worst_slack -max
-report_worst_slack -min
-set transmit_outputs [get_ports {TX_VALID TX_DATA* RX_CREDIT}]
-set_false_path -to $transmit_outputs
-set_input_delay -clock CLK -min 2.0 -add_delay [get_ports {RX_VALID RX_DATA* TX_CREDIT SPI_CS_N}]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-set_case_analysis 0 [get_ports SCAN_EN]
-repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
-unset_case_analysis [get_ports SCAN_EN]
-repair_timing -hold -hold_margin 0.08 -verbose
-report_worst_slack -max
-report_worst_slack -min
-unset_path_exceptions -to $transmit_outputs
-
-# Transmit ports
-#
-# The repair leaves them out (above), so the buffers that placement put on
-# their paths keep their size. On run 18's tree RX_CREDIT missed by 0.63 ns
-# at the slow corner: the credit register sits with the receive link, and
-# four buffers of drive 2 and 4 carry it to its pad. Each buffer of drive 4
-# or less on the latest path to a transmit port becomes a buf_8; the ports'
-# slack is then judged by sign-off, one corner at a time.
-set upsized 0
-foreach port $transmit_outputs {
-    foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1] {
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output" || [get_ports -quiet [get_full_name $pin]] ne ""} {
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {^sg13g2_buf_[124]$} [get_property $cell ref_name]]} {
-                replace_cell $cell sg13g2_buf_8
-                incr upsized
-            }
-        }
+# Slew and capacitance on sign-off's extraction, when a core pin is over its
+# limit: run 18's global route met its overflow by detours, so 283 nets
+# were routed more than twice their pins' box (up to 4.2 mm for 0.54 mm),
+# and only the extraction showed it.
+if {[llength $limit_pins]} {
+    if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+        utl::warn FLW 989 "repair_design on the extraction stopped: $message"
     }
 }
-utl::info FLW 959 "$upsized buffers on the transmit ports' paths sized up to sg13g2_buf_8"
-estimate_parasitics -placement
+
+# Setup: the cells that flow/eco_targets.tcl sized up on a missing path, the
+# largest drive where two modes or corners chose differently. A resized
+# cell keeps its nets.
+set resized 0
+dict for {inst_name master} $sizes {
+    set cell [get_cells -quiet $inst_name]
+    if {[llength $cell] != 1} {
+        utl::error FLW 908 "no instance $inst_name to size up"
+    }
+    if {[get_property $cell ref_name] ne $master} {
+        replace_cell $cell $master
+        incr resized
+    }
+}
+
+# Hold: a buffer in front of each endpoint under the margin, beside it. A
+# buffer of drive 1 adds about 0.05 ns at fast and 0.1 ns at slow; where
+# more is needed, the kit's shortest delay gate. The endpoint's setup
+# slack in every mode at that corner must leave room for the buffer at the
+# slow corner (0.3 ns for the buffer, 1.0 ns for the delay gate), or the
+# endpoint is left and listed.
+set inserted 0
+set left {}
+dict for {pin room} $hold_room {
+    set need 0.0
+    foreach corner {s t f} {
+        if {[dict exists $hold_need [list $pin $corner]]} {
+            set corner_need [dict get $hold_need [list $pin $corner]]
+            set need [expr {max($need, $corner eq "s" ? $corner_need / 2.0 : $corner_need)}]
+        }
+    }
+    set cell [expr {$need <= 0.04 ? "sg13g2_buf_1" : "sg13g2_dlygate4sd1_1"}]
+    set cost [expr {$cell eq "sg13g2_buf_1" ? 0.3 : 1.0}]
+    set sta_pin [get_pins -quiet $pin]
+    if {[llength $sta_pin] != 1} {
+        utl::error FLW 909 "no pin $pin for a hold buffer"
+    }
+    # A list from the fast corner holds the setup slack at fast, so the room
+    # is also taken at slow here, on the flow's constraints
+    foreach path [find_timing_paths -to $sta_pin -path_delay max -group_path_count 1] {
+        set room [expr {min($room, [get_property $path slack])}]
+    }
+    if {$room < $cost} {
+        lappend left $pin
+        continue
+    }
+    set box [[sta::sta_to_db_pin $sta_pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins $sta_pin -location [list $x $y] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    incr inserted
+}
+utl::info FLW 959 "$resized cells sized up for setup, $inserted hold buffers in front of their endpoints, [llength $left] hold endpoints without setup room: $left"
 write_db [file join $::env(ECO_OUT) eco_repaired.odb]
 
 # Legalization
