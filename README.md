@@ -21,70 +21,69 @@ block under the blocked north-east square, and the square kept free for
 the next revision; on the right the congestion map of the flow's final
 report.
 
-**Status: not signed off.** Run 29 (runs/017; RTL of commit 373223d, the
-whole flow of commit c4cf7d6 from synthesis with the Makefile's thread
-counts) is the best routed run so far and a rehearsal of the run of
-record: 2 h 22 min from synthesis to the finished GDS, routing in 65 min
-with no violation and one antenna round. Its whole sign-off run
-(build/signoff/r29) passes clock slew, the SRAM pins' slew and
-capacitance, antennas, lvs (22 items), ir, power, gatesim, mutants,
-placement, grid, macros, parasitics, corners and the SDC items, with no
-router short; those were run 28's open classes. Left open on run 29: setup
--0.026 ns on 3 endpoints, hold -0.0056 ns at fast on one scan hop and
--0.0175 ns at slow in shift on 4 scan enables, and the top-layer item of
-routing, a `tool:` row. Its drc had not ended when this was written (run
-28's GDS passes every drc item, the Metal5 density window and the extra
-rules' deck 0 included), and its crossing item failed under the constraints of commit 15e4a9c; commit
-8df28bb rewrites that bound and the crossing, constrained and exceptions
-items then pass on run 29 (build/signoff/r29_cons). The netlist
-simulations on run 29 pass; the layout checks pass but for one SRAM pin
-that the flow's new drivers left untimed (fixed in commit 74676a7, not yet
-run). The ECO on run 29 made setup worse (-0.269 ns on 11 endpoints) and
-fixed no hold miss. No run of record exists.
+**Status: not signed off; no run of record yet.** Run 30 (runs/018; RTL
+of commit 373223d) is the whole flow of commit 6cc3902 from a clean clone
+at the Makefile's thread counts, with the ECO of commit 63b59da run by
+hand on its final database (the run's own make was stopped at the older
+ECO, so it is not a run of record). On that database sign-off's slack
+item passes in every mode and corner for the first time (setup +0.006 ns
+at slow, hold +0.080 ns at fast), and so do electrical, clocks, antenna,
+sdc, constrained, exceptions, crossings, power, placement, grid,
+parasitics and corners; routing is open only on its `tool:` row. The
+figures below say which of run 30's items had ended when this was
+written. The flow's own routed database left setup at -0.118 ns on 4
+endpoints and no hold endpoint under 0.03 ns: the tree pass of commit
+37b8c02 took the detours out of the clock tree and the hold margin of
+0.15 ns covered the routed wires; the ECO sized two buffers and routed 4
+nets again. The run of record is the next step: one `make signoff` from
+a clean checkout of the commit that holds this README, with
+`SIGNOFF_FLAGS=--record`, which by run 30's stage times takes about
+6 h 30 min on this machine (runs/018).
 
 ## Targets and results
 
-Each row names its run. Run 29's rows come from the whole sign-off run on
-the flow's own final database of run 29, before any ECO (build/signoff/r29,
-runs/017), and from the project's netlist simulations and layout checks on
-it (build/sim29, build/own_checks29). Run 29 is the RTL of commit 373223d
-with the flow of commit c4cf7d6, run from synthesis. Older rows name
-their run: run 27 (flow of commit 15e4a9c, runs/015), run 21 (flow of
-commit 1e6dd05, runs/013).
+Each row names its run. Run 30's rows come from the whole sign-off run on
+run 30's routed database after the ECO of commit 63b59da, run by hand
+(build/signoff/delgany in the run's clone, runs/018), and from the
+project's netlist simulations and layout checks on it. Run 30 is the RTL
+of commit 373223d with the flow of commit 6cc3902, run from synthesis in
+a clean clone. Run 30's drc, lvs, mutants, levels, goals and faults items
+had not ended when this was written; rows that name run 29 or run 28 come
+from their runs (runs/017).
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, commit b43bc17 |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 29's final netlist | `sim/netlist_sim.sh read_latency`, run 29 |
-| BIST, all eight macros | under 12,000 cycles, a result per macro | 5,138 cycles on run 29's final netlist, all eight pass; with a planted coupling fault in macro 3 or a stuck bit in macro 6 exactly that macro fails (5,131 cycles in the RTL bench) | `sim/netlist_sim.sh bist`, run 29 |
-| no control output unknown after reset | four-state simulation | passes on run 29's final netlist (1,324 cycles and a read of every register) | `sim/netlist_sim.sh reset_outputs`, run 29 |
-| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 29's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 29 |
-| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` (run beside run 29's sign-off) |
-| testbench | every run passes | 17 of 17 items | sign-off `bench`, run 29 (RTL of commit 373223d) |
-| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d | sign-off `coverage`, run 29; CI runs it |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 30's final netlist | `sim/netlist_sim.sh read_latency`, run 30 |
+| BIST, all eight macros | under 12,000 cycles, a result per macro | 5,138 cycles on run 30's final netlist, all eight pass; with a planted coupling fault in macro 3 or a stuck bit in macro 6 exactly that macro fails (5,131 cycles in the RTL bench) | `sim/netlist_sim.sh bist`, run 30 |
+| no control output unknown after reset | four-state simulation | passes on run 30's final netlist (1,324 cycles and a read of every register) | `sim/netlist_sim.sh reset_outputs`, run 30 |
+| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 30's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 30 |
+| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` (beside run 30's sign-off) |
+| testbench | every run passes | 17 of 17 items | sign-off `bench`, run 30 (RTL of commit 373223d) |
+| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d | sign-off `coverage`, run 30; CI runs it |
 | mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 90% (18 of 20) with `bist_fault_tb` as an extra bench (75%, 15 of 20, with `delgany_tb` alone, which is what a release counts), RTL of commit 373223d | sign-off `mutants`, run 29 |
 | BIST fail path | the faulty macro's result bit and BIST_PASS low | `bist_fault_tb`: a stuck bit in macro 2 gives BIST_RESULT 0x04FB, in macro 7 0x807F, a coupling fault found only by the last read element in macros 4 and 1 gives 0x10EF and 0x02FD, BIST_PASS low each time, 0x00FF and BIST_PASS high without a fault; the MEN gap around A_BIST_EN checked at every macro; netlist BIST on run 22's final netlist fails exactly macro 3 (0x08F7) and macro 6 (0x40BF) with planted faults | `tb/bist_fault.rst`, `sim/README.rst` |
-| netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 29 |
+| netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 30 |
 | synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated; about 75,000 planned from the first synthesis; 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (passes `size`, again on run 29); the estimate did not count per-bit voting in every copy, and the voters are about 46% of the cells | sign-off `size`, run 21 |
-| starting utilization on the L | 46% | 46.9% (L of 3,648,038 um2); 58.9% of the L after the flow on run 29 | `scripts/check_floorplan.tcl`, run 29 |
-| copy separation | at least 20 um | 20.16 um over all voted registers on run 29's final database | `scripts/check_floorplan.tcl`, run 29 |
-| scan chain lengths | within 10% | 16 chains of 423 or 424 flops | `sim/scan_chains.tcl`, run 29 |
-| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.78 to 0.86 ns at slow (placement estimate; target 0.82) | `flow/clock_tree.tcl`, run 29 |
-| global route | no overflow | 0 after the repairs on its parasitics, scaled to sign-off (148 setup endpoints repaired) | run 29 |
-| detailed route and antennas | no violation | none, after 65 min of routing and one antenna round (run 28: a short and an antenna net after 2 h 54 min) | sign-off `routing`, `antenna`, run 29 |
-| setup, every mode and corner | no negative slack | -0.026 ns at slow in func and bist on 3 endpoints, from one late-clocked CSR register (open; run 28: +0.010 ns; run 21: -1.04 ns on 61) | sign-off, run 29 |
-| hold and recovery | no negative slack | hold -0.0056 ns at fast on one scan hop and -0.0175 ns at slow in shift on 4 scan enables (open; run 28: +0.036 ns); recovery passes | sign-off, run 29 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass (run 28: 6 SRAM input pins over the slew limit and 3 outputs over capacitance) | sign-off, run 29 |
-| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | pass (run 28: 547 ps on 3 pins) | sign-off, run 29 |
-| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 29 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 93,741 routed nets on Metal1 to Metal5 and none in the blocked square | sign-off and own check, run 29 |
-| static IR drop per rail | at most 3%, fed at the pads | passes | sign-off `power`, `ir`, run 29 |
-| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 29 |
-| netlist checks: size, structure, equiv, rtl, crossings | sign-off | size, structure, equiv and rtl pass; crossings failed under the constraints of commit 15e4a9c (24 unlisted, the receive ports taken for asynchronous) and pass with commit 8df28bb | sign-off, run 29 (build/signoff/r29, build/signoff/r29_cons) |
+| starting utilization on the L | 46% | 46.9% (L of 3,648,889 um2); 59.0% of the L after the flow and the ECO on run 30 | `scripts/check_floorplan.tcl`, run 30 |
+| copy separation | at least 20 um | 20.16 um over all voted registers on run 30's final database | `scripts/check_floorplan.tcl`, run 30 |
+| scan chain lengths | within 10% | 16 chains of 423 or 424 flops | `sim/scan_chains.tcl`, run 30 |
+| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.65 to 0.82 ns at slow (placement estimate; target 0.82) | `flow/clock_tree.tcl`, run 30 |
+| global route | no overflow | 0 after the repairs on its parasitics, scaled to sign-off (181 setup endpoints repaired) | run 30 |
+| detailed route and antennas | no violation | none after 91 min of routing beside other runs and one antenna round; the ECO's reroute of 4 nets ends with none | sign-off `routing`, `antenna`, run 30 |
+| setup, every mode and corner | no negative slack | +0.006 ns at slow in func and bist (north decoder 0's `state_q[253]`); the flow's own routed database read -0.118 ns on 4 endpoints, and the ECO sized two buffers (run 29: -0.026 ns; run 21: -1.04 ns on 61) | sign-off `slack`, run 30 |
+| hold and recovery | no negative slack | hold +0.080 ns at fast, +0.176 ns at typ, +0.322 ns at slow in func and bist and +0.336 ns at slow in shift; recovery passes (run 29: -0.0175 ns) | sign-off `slack`, run 30 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical`, run 30 |
+| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | pass | sign-off `clocks`, `slack`, run 30 |
+| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 30 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 94,074 routed nets on Metal1 to Metal5 and none in the blocked square | sign-off and own check, run 30 |
+| static IR drop per rail | at most 3%, fed at the pads | passes | sign-off `power`, `ir`, run 30 |
+| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 30 |
+| netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 30 |
 | DRC | sign-off | every item passes on run 28's GDS with seal ring and fill (14,563 s beside other runs): the main rules, density (the Metal5 fill pass of commit de21012 closes run 27's window at 24.946%) and all six decks of the extra rules, deck 0 included; Pad.fR on the kit's bond pads noted by sign-off and not counted. Run 29's drc had not ended when this was written | sign-off `drc`, run 28 (build/signoff/r28_drc) |
 | LVS | sign-off | every item (22) passes on run 29's GDS with seal ring and fill (3,242 s) | sign-off `lvs`, run 29 |
-| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.592 ns in func and bist, address +2.02 ns and write data +2.97 ns in func; the func check fails on bank 2's A_BM[59], left untimed behind a new driver on its tie cell's net (open; fixed in commit 74676a7, not yet run) | `scripts/check_sram_paths.tcl` on run 29's extraction |
-| IR drop and current density at the pads | 3%, kit DC limits | 0.59% on VDD and 0.58% on VSS, at most 43.5% of the limit; every pad's straps carry the rail's whole cell current (157.5 mA on VDD) | `scripts/check_supply.tcl`, run 29 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 29's GDS |
+| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.599 ns in func and bist, address +2.24 ns and write data +3.13 ns in func | `scripts/check_sram_paths.tcl` on run 30's extraction |
+| IR drop and current density at the pads | 3%, kit DC limits | 0.60% on VDD and 0.60% on VSS, at most 43.4% of the limit; every pad's straps carry the rail's whole cell current (159.8 mA on VDD) | `scripts/check_supply.tcl`, run 30 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 30's GDS |
 
 Run 21 ran placement and the tree with 4 threads, global route with 6 and
 detailed routing with 12, which the Makefile pins (PLACE_CORES, GRT_CORES,
@@ -118,39 +117,27 @@ under Open.
 
 ## Open
 
-- Run 29 without an ECO (signoff/pending, runs/017): setup -0.026 ns at
-  slow on 3 endpoints. They start at u_csr's `u_ctrl/copy2_q[0]`, whose
-  clock leaf arrives 1.4 ns after the capture registers' (four tree
-  stages on its branch drive long wires; run 28's tree had the same late
-  leaf), through placement buffers of drive 1 and 2 in copy 1's
-  scheduler. The flow's repair after global route ended at +0.02 ns on its
-  estimate, under its 0.2 ns target. Not yet fixed.
-- Hold on run 29: -0.0056 ns at fast on one scan hop in north decoder 0
-  and -0.0175 ns at slow in shift on 4 of bank 1's `bist_data_q` scan
-  enables from SCAN_EN. The flow's hold repairs keep 0.1 ns on the
-  global-route estimate; these came out 0.11 to 0.12 ns under it. Not yet
-  fixed.
-- The timing ECO (`make eco`, `flow/eco.tcl`) routes, but it makes
-  things worse: on run 29 setup went from -0.026 ns on 3 endpoints to
-  -0.269 ns on 11 and no hold miss was fixed (runs/017), as on run 27
-  (runs/014), since its new and changed nets are timed on the placement
-  estimate. It now passes a database that is clean on sign-off's
-  extraction on unchanged (commit c4cf7d6); that branch has not yet met a
-  clean database, and on runs 28 and 29 the check found work and went on.
-- Commits 8df28bb (the crossing bound from RX_CLK) and 74676a7 (no SRAM
-  pin driver behind a tie cell) come after run 29 and have not been
-  through a flow run; 8df28bb's sign-off items were run on run 29's
-  database.
-- Run 29's drc had not ended when this was written (its one-core deck 0
-  took 4 h 3 min on run 28's GDS beside other runs). Run 28's GDS passes
-  every drc item. `scripts/finish_gds.py` prints a density window under
-  the kit's minimum as a note and does not stop.
-- A whole `make signoff` from a clean checkout in one go has not been run.
-  From run 29's stage times (2 h 22 min from synthesis to the finished
-  GDS, about 15 min for a clean ECO pass, 2 h 54 min for sign-off on run
-  21) it takes about 5 h 35 min when the flow's database is clean, and
-  about 6 h 10 min when the ECO runs, so it fits in a session only once
-  the flow closes timing by itself.
+- No run of record exists. Run 30 stopped at the ECO of commit 6cc3902
+  (the whole-chip repair that made runs 27 and 29 worse), and the ECO of
+  commit 63b59da ran on its final database by hand (runs/018). Stage times
+  of run 30, from a clean clone: synthesis to the flow's GDS 2 h 44 min
+  (routing 91 min beside other runs; run 29 routed in 65), sign-off's
+  extraction for the ECO 9 min, the ECO 41 min (of which the router's pin
+  access twice, about 15 min), the GDS with seal ring and fill 5 min, the
+  whole sign-off run about 3 h (bound by the extra rules' deck 0 on one
+  core, 2 h 54 min on run 21's GDS), and the layout checks after it
+  10 min: about 6 h 30 min in all, over the six hours the issue asks for.
+  Nothing has been cut yet. Where the time goes: the drc deck (about
+  45%), detailed routing (15 to 25%), the ECO (10%).
+- Setup on run 30 after the ECO is +0.006 ns. The ECO aims at 0.03 ns on
+  sign-off's extraction, and its trial on the extraction predicted
+  +0.10 ns for north decoder 0's `state_q[253]`; the sized buffer's nets,
+  routed again, took the difference. The ECO runs once and does not
+  check its own result before sign-off.
+- Run 30's drc, lvs, mutants and the levels, goals and faults groups had
+  not ended when this was written. Run 28's GDS passes every drc item,
+  and run 29's lvs passed. `scripts/finish_gds.py` prints a density
+  window under the kit's minimum as a note and does not stop.
 - Sign-off's top-layer item counts each port, which on this padded chip is
   its bond pad on TopMetal2, as a net above Metal5 (48 of them with
   signoff 1.6d, tried again on run 29). It stays open as a `tool:` row;
