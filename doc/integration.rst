@@ -9,8 +9,11 @@ What the pins and registers do is specified in ``interface.rst``, and
 this page adds what the board, the package and the tester need beside it.
 
 The chip is not signed off (see Open items). Every figure below names the
-run that produced it. Run 21 is the RTL of commit 373223d with the flow of
-commit 1e6dd05, routed without a timing ECO (``runs/013``).
+run that produced it. Run 30 is the RTL of commit 373223d with the flow of
+commit 6cc3902, run from synthesis in a clean clone, and the timing ECO of
+commit 63b59da on its routed database (``runs/018``). It is not a run of
+record: its make was stopped before the older ECO, and the newer one ran
+by hand.
 
 Supplies and pads
 -----------------
@@ -79,10 +82,10 @@ counted against its nearest pad ring pair, and no pair serves more than four
 scan outputs on the same pairs.
 
 Sign-off's power on the sustained workload (both links at full rate, the
-scrubber running) is 110.1 mW on run 21, about 92 mA from ``VDD``. The
-project's supply check finds a static drop of 0.62% on ``VDD`` and 0.64% on
-``VSS`` on run 21, against 3% allowed. The pad ring's current has not been
-estimated.
+scrubber running) is 110.2 mW on run 30 (the sum of its per-instance
+table), about 92 mA from ``VDD``. The project's supply check finds a static
+drop of 0.60% on ``VDD`` and on ``VSS`` on run 30, against 3% allowed. The
+pad ring's current has not been estimated.
 
 Power-up and resets
 -------------------
@@ -126,7 +129,7 @@ for example, stays in reset until the host runs ``RX_CLK``.
 After ``RST_N`` rises, the scheduler writes the all-zero codeword, which is
 valid, to all 2,048 words, two a cycle, in 1,024 core cycles (8.7 us at
 117.5 MHz). ``STATUS`` bit 0 (init done) then rises, and the link grants its
-first request credits. On run 21's final netlist, ``sim/netlist_sim.sh
+first request credits. On run 30's final netlist, ``sim/netlist_sim.sh
 reset_outputs`` holds ``RST_N`` low for the 100 ns minimum, sees no output
 unknown over the next 1,324 core cycles and counts the 8 request credits.
 
@@ -204,11 +207,9 @@ The budgets at the pins come from ``constraints/functional.tcl`` and
      - asynchronous, reaches every synchronizer within 20 ns
 
 The transmit data leaves on ``RX_CLK`` rising and ``TX_CLK`` is ``RX_CLK``
-inverted, so the host samples in the middle of each 10 ns beat. On
-run 21 the receive inputs miss hold by 1.01 ns at the slow corner
-(``RX_DATA[7]`` into ``link_rx``, 21 endpoints), so the receive window
-above is not yet met there. No other port is among run 21's misses, and
-its port skew check passes.
+inverted, so the host samples in the middle of each 10 ns beat. On run 30
+every port meets these budgets in setup and hold at the three corners,
+and sign-off's port skew check passes.
 
 Link start-up
 -------------
@@ -350,13 +351,16 @@ started over SPI in normal operation (``TEST_MODE`` low):
 
 Every word holds zero afterwards, and queued writes then take effect.
 
-On run 21's final netlist, ``sim/netlist_sim.sh bist`` counts 5,133 ``CLK``
+On run 30's final netlist, ``sim/netlist_sim.sh bist`` counts 5,138 ``CLK``
 cycles from the SCK edge that completes the keyed write to ``BIST_PASS``
 rising, with all eight macros passing, against the limit of 12,000. The
-count includes the command's crossing into ``CLK``. The RTL testbench's
-``bist`` run reads 5,131 cycles (sign-off's bench, run 21). The BIST
-address and write-data paths to the macros have +4.48 ns and +4.52 ns of
-setup slack at the slow corner (``scripts/check_sram_paths.tcl``, run 21).
+count includes the command's crossing into ``CLK``. With a planted fault
+in the bench's memory model (a coupling fault in macro 3, a bit stuck at 0
+in macro 6) exactly that macro's fail bit is set and ``BIST_PASS`` stays
+low. The RTL testbench's ``bist`` run reads 5,131 cycles (sign-off's
+bench). The BIST address and write-data paths to the macros have
++3.94 ns and +4.40 ns of setup slack at the slow corner, and the read
+capture +0.599 ns (``scripts/check_sram_paths.tcl``, run 30).
 
 Scan test
 ---------
@@ -388,8 +392,8 @@ each chain's length.
    * - ``RST_N``
      - the reset of every flip-flop directly, held high while shifting and
        capturing
-   * - chains on run 21
-     - 16 chains of 423 or 424 flip-flops, 127 lockup latches
+   * - chains on run 30
+     - 16 chains of 423 or 424 flip-flops, 76 lockup latches
 
 A lockup latch (sg13g2_dllrq_1, transparent while the launching branch is
 low) sits wherever a chain passes from one clock branch to another. In
@@ -402,14 +406,14 @@ behind each bank take the bank's write data through a bypass mux instead of
 the macro output, so the logic around the macros stays testable, and the
 macros are left to BIST.
 
-On run 21's final netlist all 16 chains shift at 25 MHz
+On run 30's final netlist all 16 chains shift at 25 MHz
 (``sim/netlist_sim.sh scan_shift``): every bit of a different LFSR sequence
 on each ``RX_DATA[i]`` appears on ``TX_DATA[i]`` exactly the traced number
 of cycles later. That is a zero-delay simulation with ordered clock edges,
 without SDF. Capture cycles are not simulated, and the repository holds no
 ATPG patterns and no fault coverage figure. Sign-off times shift and
-capture together in mode ``shift``. Run 21 misses hold there by 0.28, 0.36
-and 0.38 ns at the slow, typical and fast corners (inside ``rx_fifo``).
+capture together in mode ``shift``. Run 30 passes setup and hold there at
+every corner (hold +0.080 ns at fast).
 
 Hand-off views
 --------------
@@ -445,42 +449,25 @@ Open items
 ----------
 
 ``signoff/pending`` lists what sign-off still fails, and the Open list of
-``README.md`` gives the causes and what has been tried. On run 21, without
-an ECO:
+``README.md`` gives the causes and what has been tried. On run 30:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - run 21
-   * - setup
-     - -1.04 ns at slow in ``func`` and ``bist``, 61 endpoints (``rx_fifo``'s
-       head select, copy 1's south decoder into ``tx_fifo`` and ``csr``)
-   * - recovery
-     - -0.18 ns, 7 endpoints in copy 1's scheduler
-   * - hold
-     - -1.01 ns at slow on the receive inputs, -0.38 ns at fast inside
-       ``rx_fifo``, and in ``shift`` as above
-   * - clock slew
-     - up to 999 ps against 150 ps at typical, on 107 of 6,910 clock pins
-       (``rx_fifo``'s entry clocks)
-   * - slew, capacitance, fanout
-     - 77 pins over the slew limit at slow (worst bank 1's ``A_DIN[49]``,
-       2.43 ns against 0.60 ns), 7 over capacitance, fanout 16 against 8 at
-       the SPI clock root
-   * - DRC
-     - one marker, Slt.c.TM2, on the west ``VDD`` pad strap (30.02 um), which
-       the flow makes 26 um wide from commit 90fe791 on
+     - run 30
+   * - setup and hold
+     - pass in every mode and corner (setup +0.006 ns at slow in ``func``
+       and ``bist``, hold +0.080 ns at fast)
+   * - slew, capacitance, fanout, clock slew, port skew
+     - pass
    * - top signal layer
      - a ``tool:`` row, because sign-off counts the 48 bond pads as nets above
        Metal5; ``scripts/check_signal_layers.py`` finds all signal wiring on
        Metal1 to Metal5
-
-Run 22 (flow of commit cd5929f) passes recovery and the receive inputs'
-hold, but misses setup by 2.50 ns (mostly ``rx_fifo``'s head select) and
-hold by up to 0.70 ns (nearly all inside ``rx_fifo``). Only sign-off's timing and layout groups have run on it. The
-timing ECO does not route its repairs yet, so no figure here comes from an
-ECO.
+   * - DRC, LVS
+     - not ended on run 30 when this was written; run 28's GDS passes every
+       drc item and run 29's passes LVS
 
 What has not been characterised:
 
@@ -490,8 +477,9 @@ What has not been characterised:
   the whole rail's current, which is a bound, not the pad's share.
 - Upset tolerance, shown only in the five upset-injection runs on the RTL
   of commit 373223d (``tb/README.rst``).
-- A failing macro, since the kit's memory models never fail, so the BIST
-  fail bits have not been seen set in simulation.
+- A failing macro in silicon. The kit's memory models never fail, so the
+  BIST fail bits are seen set only with the bench's own planted faults (a
+  stuck bit, a coupling fault).
 - Scan capture, ATPG and fault coverage (above).
 - The link reset in ``TEST_MODE``. The RTL blocks it there, but
   ``interface.rst`` does not specify it and no test sets it.
