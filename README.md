@@ -12,14 +12,15 @@ L-shaped core.
 
 <img src="doc/images/routed.png" width="360" alt="routed layout"> <img src="doc/images/congestion.png" width="360" alt="congestion map">
 
-The pictures are run 29 after detailed routing (RTL of commit 373223d,
-the whole flow of commit c4cf7d6 from synthesis, the flow's own final
-database before any ECO; `make pictures PICTURE_RUN=r29`): on the left
-the three copies' bands in red, blue and green, three triples in the south
-spine and one in the north spine, the single logic in brown with rx_fifo's
-block under the blocked north-east square, and the square kept free for
-the next revision; on the right the congestion map of the flow's final
-report.
+The pictures are run 30 after the ECO (RTL of commit 373223d, the whole
+flow of commit 6cc3902 from a clean clone, the ECO of commit 63b59da;
+drawn by `flow/layout_image.py` from its final DEF and scaled from the
+ECO's final congestion report, the commands of `make pictures` pointed at
+the run's clone): on the left the three copies' bands in red, blue and
+green, three triples in the south spine and one in the north spine, the
+single logic in brown with rx_fifo's block under the blocked north-east
+square, and the square kept free for the next revision; on the right the
+congestion map.
 
 **Status: not signed off; no run of record yet.** Run 30 (runs/018; RTL
 of commit 373223d) is the whole flow of commit 6cc3902 from a clean clone
