@@ -465,9 +465,11 @@ Open items
      - a ``tool:`` row, because sign-off counts the 48 bond pads as nets above
        Metal5; ``scripts/check_signal_layers.py`` finds all signal wiring on
        Metal1 to Metal5
-   * - DRC, LVS
+   * - LVS
+     - passes (22 items)
+   * - DRC
      - not ended on run 30 when this was written; run 28's GDS passes every
-       drc item and run 29's passes LVS
+       drc item
 
 What has not been characterised:
 

@@ -48,8 +48,8 @@ run 30's routed database after the ECO of commit 63b59da, run by hand
 (build/signoff/delgany in the run's clone, runs/018), and from the
 project's netlist simulations and layout checks on it. Run 30 is the RTL
 of commit 373223d with the flow of commit 6cc3902, run from synthesis in
-a clean clone. Run 30's drc, lvs, mutants, levels, goals and faults items
-had not ended when this was written; rows that name run 29 or run 28 come
+a clean clone. Run 30's drc, levels, goals, faults and record items had
+not ended when this was written; rows that name run 29 or run 28 come
 from their runs (runs/017).
 
 | target | limit | result | from |
@@ -62,7 +62,7 @@ from their runs (runs/017).
 | upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` (beside run 30's sign-off) |
 | testbench | every run passes | 17 of 17 items | sign-off `bench`, run 30 (RTL of commit 373223d) |
 | coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d | sign-off `coverage`, run 30; CI runs it |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 90% (18 of 20) with `bist_fault_tb` as an extra bench (75%, 15 of 20, with `delgany_tb` alone, which is what a release counts), RTL of commit 373223d | sign-off `mutants`, run 29 |
+| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 90% (18 of 20) with `bist_fault_tb` as an extra bench (75%, 15 of 20, with `delgany_tb` alone, which is what a release counts), RTL of commit 373223d | sign-off `mutants`, run 30 |
 | BIST fail path | the faulty macro's result bit and BIST_PASS low | `bist_fault_tb`: a stuck bit in macro 2 gives BIST_RESULT 0x04FB, in macro 7 0x807F, a coupling fault found only by the last read element in macros 4 and 1 gives 0x10EF and 0x02FD, BIST_PASS low each time, 0x00FF and BIST_PASS high without a fault; the MEN gap around A_BIST_EN checked at every macro; netlist BIST on run 22's final netlist fails exactly macro 3 (0x08F7) and macro 6 (0x40BF) with planted faults | `tb/bist_fault.rst`, `sim/README.rst` |
 | netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 30 |
 | synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated; about 75,000 planned from the first synthesis; 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (passes `size`, again on run 29); the estimate did not count per-bit voting in every copy, and the voters are about 46% of the cells | sign-off `size`, run 21 |
@@ -80,8 +80,8 @@ from their runs (runs/017).
 | static IR drop per rail | at most 3%, fed at the pads | passes | sign-off `power`, `ir`, run 30 |
 | placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 30 |
 | netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 30 |
-| DRC | sign-off | every item passes on run 28's GDS with seal ring and fill (14,563 s beside other runs): the main rules, density (the Metal5 fill pass of commit de21012 closes run 27's window at 24.946%) and all six decks of the extra rules, deck 0 included; Pad.fR on the kit's bond pads noted by sign-off and not counted. Run 29's drc had not ended when this was written | sign-off `drc`, run 28 (build/signoff/r28_drc) |
-| LVS | sign-off | every item (22) passes on run 29's GDS with seal ring and fill (3,242 s) | sign-off `lvs`, run 29 |
+| DRC | sign-off | every item passes on run 28's GDS with seal ring and fill (14,563 s beside other runs): the main rules, density (the Metal5 fill pass of commit de21012 closes run 27's window at 24.946%) and all six decks of the extra rules, deck 0 included; Pad.fR on the kit's bond pads noted by sign-off and not counted. Run 30's drc had not ended when this was written | sign-off `drc`, run 28 (build/signoff/r28_drc) |
+| LVS | sign-off | every item (22) passes on run 30's GDS with seal ring and fill (3,731 s) | sign-off `lvs`, run 30 |
 | SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.599 ns in func and bist, address +2.24 ns and write data +3.13 ns in func | `scripts/check_sram_paths.tcl` on run 30's extraction |
 | IR drop and current density at the pads | 3%, kit DC limits | 0.60% on VDD and 0.60% on VSS, at most 43.4% of the limit; every pad's straps carry the rail's whole cell current (159.8 mA on VDD) | `scripts/check_supply.tcl`, run 30 |
 | TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 30's GDS |
@@ -135,9 +135,12 @@ under Open.
   +0.10 ns for north decoder 0's `state_q[253]`; the sized buffer's nets,
   routed again, took the difference. The ECO runs once and does not
   check its own result before sign-off.
-- Run 30's drc, lvs, mutants and the levels, goals and faults groups had
-  not ended when this was written. Run 28's GDS passes every drc item,
-  and run 29's lvs passed. `scripts/finish_gds.py` prints a density
+- Run 30's drc and its levels, goals, faults and record groups had not
+  ended when this was written (its lvs and mutants pass). Run 28's GDS
+  passes every drc item. Run 30's record item is expected to fail, since
+  its figures moved more than 2% from run 21's in runs/signoff.csv (setup
+  from -1.04 to +0.006 ns, cell area by 3.5%); the run of record writes
+  that file anew with `--record`. `scripts/finish_gds.py` prints a density
   window under the kit's minimum as a note and does not stop.
 - Sign-off's top-layer item counts each port, which on this padded chip is
   its bond pad on TopMetal2, as a net above Metal5 (48 of them with
