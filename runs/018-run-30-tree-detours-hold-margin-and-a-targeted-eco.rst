@@ -159,3 +159,91 @@ On the flow's own routed database no hold endpoint is under 0.03 ns in any
 mode or corner. Setup misses on 4 endpoints in north decoder 0 and copy
 0's south decoder (-0.118 ns), and the ECO sizes two placement buffers
 (``place26396`` and ``place25580``, to buf_8).
+
+The ECO took 41 min (the 9 target sessions 5 min, the router's pin access
+twice about 15 min, the reroute, and the flow's final report and GDS). The
+buffers kept their places; their nets were routed again.
+
+Sign-off on run 30 after the ECO
+--------------------------------
+
+The whole sign-off run (``signoff run signoff/delgany.toml -D stage=eco
+-j 6``, build/signoff/delgany in the run's clone, started 08:38), with the
+project's netlist simulations beside it:
+
+.. code-block:: text
+
+   PASS  design, size, bench, structure, antenna, crossings, coverage, equiv,
+         placement, rtl, grid, parasitics, electrical
+   PASS  slack        60 of 60 items passed, 780 s
+   PASS  corners, power, constrained, exceptions, clocks, sdc
+   OPEN  routing      4 of 5 items passed, 2051 s     (the top-layer tool: row)
+   PASS  gatesim      24 of 24 items passed, 2055 s
+   PASS  macros, ir
+   PASS  lvs          22 of 22 items passed, 3731 s
+   PASS  mutants      2 of 2 items passed, 4157 s
+   N/A   lock, frozen, rebuilt   (the clone has no ../shared beside it)
+
+Its drc (the extra rules' deck 0 started 14 min into the run), levels,
+goals, faults and record had not ended when this record was written. The
+record item compares the figures with runs/signoff.csv, which holds run
+21's, and is expected to fail here.
+
+The worst slack in each mode and corner, from sign-off's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup at slow / typ / fast
+     - hold at slow / typ / fast
+   * - func and bist
+     - +0.006 / +1.299 / +1.644 ns
+     - +0.322 / +0.176 / +0.080 ns
+   * - shift
+     - +6.322 / +10.963 / +13.379 ns
+     - +0.336 / +0.176 / +0.080 ns
+
+Setup's worst endpoint is the one that the ECO sized for, north decoder
+0's ``state_q[253]`` from copy 2's scheduler: -0.118 ns before, +0.006 ns
+after. The trial on the extraction had predicted about +0.10 ns; the two
+nets of the resized buffer, routed again, took the difference.
+
+The project's checks on run 30 after the ECO:
+
+- ``make own-sims``: every run passes. Reset outputs with 8 credits after
+  1,324 cycles; BIST 5,138 cycles with all eight macros passing, and with
+  a planted coupling fault in macro 3 or a stuck bit in macro 6 exactly
+  that macro fails; read latency at most 7 cycles over 152 reads; 16
+  chains of 423 or 424 flops (6,783 in all, 76 lockup latches) shift at
+  25 MHz; the 7 fault cases fail as they must; 5 of 5 upsets pass.
+- ``make own-layout`` (624 s, once sign-off's ir had ended): 48 of 48.
+  Starting utilization 46.9%, 59.0% of the L after the flow; copies
+  20.16 um apart; SRAM read capture +0.599 ns in func and bist, address
+  +2.24 ns and write data +3.13 ns in func; static drop 0.60% on VDD and
+  VSS; TopMetal2 spacing clean; every routed signal net on Metal1 to
+  Metal5. Run 29's A_BM[59] miss is gone with commit 74676a7.
+
+The run of record's time
+------------------------
+
+By run 30: synthesis to the flow's GDS 2 h 44 min (2 h 22 min on run 29,
+whose routing ran alone), sign-off's extraction for the ECO 9 min, the
+ECO 41 min, the GDS with seal ring and fill 5 min, the whole sign-off run
+about 3 h (its one-core drc deck; lvs ended at 62 min, mutants at 69 min),
+and the layout checks after it 10 min: about 6 h 30 min. The drc deck is
+sign-off's own and runs on one core; the rest cannot start before the GDS.
+Nothing was cut in this record.
+
+Not done
+--------
+
+- The run of record: one ``make signoff SIGNOFF_FLAGS=--record`` from a
+  clean checkout of the commit after this record. The flow repeats at the
+  Makefile's thread counts (run 30's placement is run 29's, and run 30's
+  global route database holds the same cells, places and nets as variant
+  r30a's, which ran the same stages from run 29's placement), so it is
+  expected to give run 30's database.
+- Run 30's drc, levels, goals, faults and record.
+- A second ECO pass that checks the first one's result on a new
+  extraction; setup margin after the ECO is thin (+0.006 ns).
