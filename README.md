@@ -29,10 +29,11 @@ hand on its final database (the run's own make was stopped at the older
 ECO, so it is not a run of record). On that database sign-off's slack
 item passes in every mode and corner for the first time (setup +0.006 ns
 at slow, hold +0.080 ns at fast), and so do electrical, clocks, antenna,
-sdc, constrained, exceptions, crossings, power, placement, grid,
-parasitics and corners; routing is open only on its `tool:` row. The
-figures below say which of run 30's items had ended when this was
-written. The flow's own routed database left setup at -0.118 ns on 4
+sdc, constrained, exceptions, crossings, power, ir, placement, grid,
+macros, parasitics, corners, gatesim, lvs (22 items), mutants and the
+netlist groups; routing is open only on its `tool:` row. Its drc had not
+ended when this was written (run 28's GDS passes every drc item). The
+project's netlist simulations and 48 layout checks pass on it. The flow's own routed database left setup at -0.118 ns on 4
 endpoints and no hold endpoint under 0.03 ns: the tree pass of commit
 37b8c02 took the detours out of the clock tree and the hold margin of
 0.15 ns covered the routed wires; the ECO sized two buffers and routed 4
