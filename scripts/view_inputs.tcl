@@ -1,4 +1,5 @@
-# Libraries of one corner and the routed database, for the hand-off views
+# Libraries of one corner, the routed database and its extraction, for the
+# hand-off views and the clock slew check
 
 # Libraries, as sign-off loads them for the corner. The kit has no SRAM view
 # at -40 C, so the fast corner takes the -55 C one.
@@ -32,5 +33,58 @@ set block [ord::get_db_block]
 foreach object [concat [$block getInsts] [$block getNets]] {
     if {[regsub -all {\\/} [$object getName] / plain]} {
         $object rename $plain
+    }
+}
+
+# Sign-off's extraction of the corner, read with the SPEF's own divider.
+# Every driven wire must be annotated. Ports, the pads' outer pins and the
+# tree's dummy loads, whose outputs drive nothing, have no wire.
+proc view_read_spef {spef} {
+    set block [ord::get_db_block]
+    set handle [open $spef]
+    set divider {}
+    for {set count 0} {$count < 40 && [gets $handle line] >= 0} {incr count} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+            break
+        }
+    }
+    close $handle
+    if {$divider eq ""} {
+        utl::error FLW 950 "$spef has no *DIVIDER line in its header"
+    }
+    sta::set_path_divider $divider
+    read_spef $spef
+    sta::set_path_divider /
+
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set report [sta::redirect_string_end]
+    set unexpected {}
+    foreach line [split $report "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        if {[$block findBTerm $name] ne "NULL"} {
+            continue
+        }
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+            if {[[$inst getMaster] isPad]} {
+                continue
+            }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL"} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                    continue
+                }
+            }
+        }
+        lappend unexpected $name
+    }
+    if {[llength $unexpected] > 0} {
+        utl::error FLW 951 "[llength $unexpected] drivers without parasitics from $spef, such as [lrange $unexpected 0 4]"
     }
 }

@@ -2,56 +2,8 @@
 
 source [file join [file dirname [info script]] view_inputs.tcl]
 
-# Parasitics
-set spef $::env(VIEW_SPEF)
-set handle [open $spef]
-set divider {}
-for {set count 0} {$count < 40 && [gets $handle line] >= 0} {incr count} {
-    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
-        break
-    }
-}
-close $handle
-if {$divider eq ""} {
-    utl::error FLW 950 "$spef has no *DIVIDER line in its header"
-}
-sta::set_path_divider $divider
-read_spef $spef
-sta::set_path_divider /
-
-# Every driven wire must be annotated. Ports, the pads' outer pins and
-# the tree's dummy loads, whose outputs drive nothing, have no wire.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set report [sta::redirect_string_end]
-set unexpected {}
-foreach line [split $report "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-        continue
-    }
-    if {[$block findBTerm $name] ne "NULL"} {
-        continue
-    }
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-        if {[[$inst getMaster] isPad]} {
-            continue
-        }
-        set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL"} {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-                continue
-            }
-        }
-    }
-    lappend unexpected $name
-}
-if {[llength $unexpected] > 0} {
-    utl::error FLW 951 "[llength $unexpected] drivers without parasitics from $spef, such as [lrange $unexpected 0 4]"
-}
+# Parasitics, every driven wire annotated
+view_read_spef $::env(VIEW_SPEF)
 
 # Functional constraints with the tree
 set ::clock_tree_built 1

@@ -105,8 +105,42 @@ fi
 expect_fault "parasitics/slow_1p08V_125C.spef is missing" sram_missing \
     env CHECK_MODE=func CHECK_ODB="$odb" SIGNOFF_OUT="$work/no_signoff" "${openroad[@]}" scripts/check_sram_paths.tcl
 
+# Clock slew without the sign-off parasitics
+expect_fault "parasitics/typ_1p20V_25C.spef is missing" clock_slew_missing \
+    env CHECK_MODE=func CHECK_CORNER=typ_1p20V_25C CHECK_ODB="$odb" SIGNOFF_OUT="$work/no_signoff" "${openroad[@]}" scripts/check_clock_slew.tcl
+
 # The routed design and the sign-off outputs
 if [ "$stage" = final ]; then
+    # Clock slew in every mode at every corner, three one-thread sessions at a time
+    sessions=0
+    for mode in func bist shift; do
+        for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+            name=clock_slew_${mode}_$corner
+            ( env CHECK_MODE="$mode" CHECK_CORNER="$corner" CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" \
+                openroad -no_init -no_splash -threads 1 -exit scripts/check_clock_slew.tcl > "$work/${name}_run.log" 2>&1
+              echo $? > "$work/$name.rc" ) &
+            sessions=$((sessions + 1))
+            if [ $((sessions % 3)) -eq 0 ]; then
+                wait
+            fi
+        done
+    done
+    wait
+    for mode in func bist shift; do
+        for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
+            name=clock_slew_${mode}_$corner
+            expect pass "$name" sh -c 'grep -v "^\[" "$1"; exit "$(cat "$2" 2>/dev/null || echo 1)"' sh "$work/${name}_run.log" "$work/$name.rc"
+        done
+    done
+    # The same on an extraction whose bank 0 data macro nets carry 100 times their capacitance
+    mkdir -p "$work/slew_signoff/parasitics"
+    expect pass damage_spef_typ "$PYTHON_EXE" tests/faults/damage_spef.py "$signoff_out/parasitics/typ_1p20V_25C.spef" \
+        "$work/slew_signoff/parasitics/typ_1p20V_25C.spef" u_core/u_bank0/u_data
+    expect_fault "FAIL [0-9]+ macro clock pins over 476 ps in func at typ_1p20V_25C, worst .* at u_core/u_bank0/u_data/A" clock_slew_bad \
+        env CHECK_MODE=func CHECK_CORNER=typ_1p20V_25C CHECK_ODB="$final_odb" SIGNOFF_OUT="$work/slew_signoff" \
+        "${openroad[@]}" scripts/check_clock_slew.tcl
+    rm -rf "$work/slew_signoff"
+
     expect pass floorplan_final env CHECK_ODB="$final_odb" "${openroad[@]}" scripts/check_floorplan.tcl
     for mode in func bist; do
         expect pass "sram_$mode" env CHECK_MODE="$mode" CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" "${openroad[@]}" scripts/check_sram_paths.tcl

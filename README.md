@@ -204,7 +204,7 @@ Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 | `make eco` | sign-off's extraction of the final database, then the timing ECO (`flow/eco.tcl`) and the flow's final report and GDS of its result |
 | `make gds` | the GDS of the ECO (or, with `STAGE=base`, of the flow's final database) with seal ring and density fill (`scripts/finish_gds.py`) |
 | `make signoff` | `signoff run -j $(SIGNOFF_JOBS)` (6) on the routed chip with `make own-sims` beside it, then `make own-layout`; `STAGE=base` signs off the flow's own final database (the default, `eco`, the ECO's) |
-| `make own-final` | `own-layout` (SRAM paths, supply, TopMetal2, signal layers, floorplan on the routed chip; reads sign-off's output) and `own-sims` (netlist simulations in sim/, fault cases, upsets); `FINAL=`, `SIM=` and `SIGNOFF_OUT=` pick another run's database and sign-off output |
+| `make own-final` | `own-layout` (SRAM paths, supply, TopMetal2, signal layers, clock slew in every mode and corner, floorplan on the routed chip; reads sign-off's output) and `own-sims` (netlist simulations in sim/, fault cases, upsets); `FINAL=`, `SIM=` and `SIGNOFF_OUT=` pick another run's database and sign-off output |
 | `make views` | the hand-off views in build/views from the routed database and GDS that sign-off judges (`STAGE`): GDS with seal ring and fill, netlists with and without physical cells, SPEF and a Liberty model per corner, SDC per mode, a LEF abstract and the pad list; run 27's took 71 s (`make views STAGE=r27`, 20 views checked) |
 | `make pictures` | the layout picture and the congestion map in doc/images from a run's final database (`PICTURE_RUN`, default base) |
 | `make early` | `signoff run --early` on the placed database |
