@@ -8,12 +8,11 @@ each direction, and sets up, watches and tests the chip over an SPI port.
 What the pins and registers do is specified in ``interface.rst``, and
 this page adds what the board, the package and the tester need beside it.
 
-The chip is not signed off (see Open items). Every figure below names the
-run that produced it. Run 30 is the RTL of commit 373223d with the flow of
-commit 6cc3902, run from synthesis in a clean clone, and the timing ECO of
-commit 63b59da on its routed database (``runs/018``). It is not a run of
-record: its make was stopped before the older ECO, and the newer one ran
-by hand.
+The chip is not signed off (see Open items). Every figure below comes from
+run 31, the run of record of release 1.0 (``runs/019``): one ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8d4e71c, the RTL
+of commit 373223d through the flow, the timing ECO and sign-off, with
+nothing run by hand.
 
 Supplies and pads
 -----------------
@@ -82,9 +81,9 @@ counted against its nearest pad ring pair, and no pair serves more than four
 scan outputs on the same pairs.
 
 Sign-off's power on the sustained workload (both links at full rate, the
-scrubber running) is 110.2 mW on run 30 (the sum of its per-instance
+scrubber running) is 110.2 mW on run 31 (the sum of its per-instance
 table), about 92 mA from ``VDD``. The project's supply check finds a static
-drop of 0.60% on ``VDD`` and on ``VSS`` on run 30, against 3% allowed. The
+drop of 0.60% on ``VDD`` and on ``VSS`` on run 31, against 3% allowed. The
 pad ring's current has not been estimated.
 
 Power-up and resets
@@ -129,7 +128,7 @@ for example, stays in reset until the host runs ``RX_CLK``.
 After ``RST_N`` rises, the scheduler writes the all-zero codeword, which is
 valid, to all 2,048 words, two a cycle, in 1,024 core cycles (8.7 us at
 117.5 MHz). ``STATUS`` bit 0 (init done) then rises, and the link grants its
-first request credits. On run 30's final netlist, ``sim/netlist_sim.sh
+first request credits. On run 31's final netlist, ``sim/netlist_sim.sh
 reset_outputs`` holds ``RST_N`` low for the 100 ns minimum, sees no output
 unknown over the next 1,324 core cycles and counts the 8 request credits.
 
@@ -207,7 +206,7 @@ The budgets at the pins come from ``constraints/functional.tcl`` and
      - asynchronous, reaches every synchronizer within 20 ns
 
 The transmit data leaves on ``RX_CLK`` rising and ``TX_CLK`` is ``RX_CLK``
-inverted, so the host samples in the middle of each 10 ns beat. On run 30
+inverted, so the host samples in the middle of each 10 ns beat. On run 31
 every port meets these budgets in setup and hold at the three corners,
 and sign-off's port skew check passes.
 
@@ -351,7 +350,7 @@ started over SPI in normal operation (``TEST_MODE`` low):
 
 Every word holds zero afterwards, and queued writes then take effect.
 
-On run 30's final netlist, ``sim/netlist_sim.sh bist`` counts 5,138 ``CLK``
+On run 31's final netlist, ``sim/netlist_sim.sh bist`` counts 5,138 ``CLK``
 cycles from the SCK edge that completes the keyed write to ``BIST_PASS``
 rising, with all eight macros passing, against the limit of 12,000. The
 count includes the command's crossing into ``CLK``. With a planted fault
@@ -360,7 +359,7 @@ in macro 6) exactly that macro's fail bit is set and ``BIST_PASS`` stays
 low. The RTL testbench's ``bist`` run reads 5,131 cycles (sign-off's
 bench). The BIST address and write-data paths to the macros have
 +3.94 ns and +4.40 ns of setup slack at the slow corner, and the read
-capture +0.599 ns (``scripts/check_sram_paths.tcl``, run 30).
+capture +0.599 ns (``scripts/check_sram_paths.tcl``, run 31).
 
 Scan test
 ---------
@@ -392,7 +391,7 @@ each chain's length.
    * - ``RST_N``
      - the reset of every flip-flop directly, held high while shifting and
        capturing
-   * - chains on run 30
+   * - chains on run 31
      - 16 chains of 423 or 424 flip-flops, 76 lockup latches
 
 A lockup latch (sg13g2_dllrq_1, transparent while the launching branch is
@@ -406,21 +405,25 @@ behind each bank take the bank's write data through a bypass mux instead of
 the macro output, so the logic around the macros stays testable, and the
 macros are left to BIST.
 
-On run 30's final netlist all 16 chains shift at 25 MHz
+On run 31's final netlist all 16 chains shift at 25 MHz
 (``sim/netlist_sim.sh scan_shift``): every bit of a different LFSR sequence
 on each ``RX_DATA[i]`` appears on ``TX_DATA[i]`` exactly the traced number
 of cycles later. That is a zero-delay simulation with ordered clock edges,
 without SDF. Capture cycles are not simulated, and the repository holds no
 ATPG patterns and no fault coverage figure. Sign-off times shift and
-capture together in mode ``shift``. Run 30 passes setup and hold there at
+capture together in mode ``shift``. Run 31 passes setup and hold there at
 every corner (hold +0.080 ns at fast).
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database of the run of
-record that the release section of ``README.md`` names. Since the chip is
-not signed off, the views carry the open items below.
+record that the release section of ``README.md`` names. For release 1.0
+they come from run 31: ``make views VIEW_EXTRACTION=build/signoff/delgany``
+after its ``make signoff``, at the release commit, built and checked all 20
+in 77 s, from the ECO's final database, the GDS that sign-off's drc and lvs
+read and the extraction that sign-off timed. Since the chip is not signed
+off, the views carry the open items below.
 
 .. list-table::
    :header-rows: 1
@@ -449,18 +452,20 @@ Open items
 ----------
 
 ``signoff/pending`` lists what sign-off still fails, and the Open list of
-``README.md`` gives the causes and what has been tried. On run 30:
+``README.md`` gives the causes and what has been tried. On run 31:
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - run 30
+     - run 31
    * - setup and hold
      - pass in every mode and corner (setup +0.006 ns at slow in ``func``
        and ``bist``, hold +0.080 ns at fast)
    * - slew, capacitance, fanout, clock slew, port skew
-     - pass
+     - pass; the own clock slew check passes in every mode and corner
+       (register clock pins at most 154.3 ps at slow, macro clock pins
+       227.1 ps)
    * - top signal layer
      - a ``tool:`` row, because sign-off counts the 48 bond pads as nets above
        Metal5; ``scripts/check_signal_layers.py`` finds all signal wiring on
@@ -468,8 +473,12 @@ Open items
    * - LVS
      - passes (22 items)
    * - DRC
-     - not ended on run 30 when this was written; run 28's GDS passes every
-       drc item
+     - passes every item on run 31's GDS with seal ring and fill (the main
+       rules, density and the six decks of the extra rules); sign-off notes
+       and does not count 1,024 markers inside the kit's pad cells, where a
+       bond pad meets its I/O cell
+   * - release bars (``signoff run --release``)
+     - not yet run on run 31; with the ``tool:`` row open it cannot pass
 
 What has not been characterised:
 

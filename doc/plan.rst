@@ -522,7 +522,8 @@ a/b/c synchronizers, as ``flow/copies.tcl`` lists them) are moved to open
 rows about their centre, ten rows apart or 57 um side by side. The detailed
 placer's swaps can pull them together again, so the check after detailed
 placement and after the tree spreads any register closer than 20 um once
-more. Run 12 ends with the closest copies 26.5 um apart.
+more. On run 31's final database the closest copies of any voted register
+stand 20.16 um apart (``scripts/check_floorplan.tcl``).
 
 Scan
 ----
@@ -540,10 +541,11 @@ copy bands and the single logic, has its own AND of ``SCAN_EN`` and
 ``TEST_MODE`` for the SCE pins of its flops, and the single logic's AND also
 selects the output muxes.
 
-Run 12 has 6,529 scan flops in 16 chains of 408 or 409 flops with 72
-lockup latches. In ``func`` and ``bist`` every SCE is held low, so a chain
-link between two clocks carries nothing; it is still bounded like any other
-crossing of its clock pair.
+Run 31 has 6,783 scan flops in 16 chains of 423 or 424 flops with 76
+lockup latches (``sim/scan_chains.tcl`` on its final database). In
+``func`` and ``bist`` every SCE is held low, so a chain link between two
+clocks carries nothing; it is still bounded like any other crossing of its
+clock pair.
 
 Clock tree
 ----------
@@ -594,6 +596,11 @@ gated entries. TX_CLK leaves through an inverter that the tree builder
 places as one of RX_CLK's sinks and an output pad of the same type as
 ``TX_DATA``, so the forwarded clock follows the registers that launch the
 transmit data.
+
+On run 31's routed chip the register clock pins read at most 154.3 ps of
+slew at slow and 122.0 ps at typ, the macros' clock pins 227.1 ps at slow,
+and the slowest tree pin is the input of the CLK tree's first buffer,
+428.5 ps at slow from its pad (``scripts/check_clock_slew.tcl``, runs/019).
 
 Timing repair
 -------------
@@ -678,4 +685,5 @@ and every metal. The fill is floating, and no cell, wire or grid enters the
 square; the fill can come out with the next revision's blocks. On a GDS
 streamed from the placed database the script meets every density rule of
 the kit (Activ 36.3%, GatPoly 16.7%, Metal2 36.4%, the narrowest margins).
-It has not run on a routed chip.
+On run 31's routed GDS sign-off's density and every other drc item
+pass (runs/019).

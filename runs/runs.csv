@@ -47,8 +47,10 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 46,017,global route,0.02,,0.10,0,,,run 29 (whole flow of commit c4cf7d6 from the base synthesis; Makefile thread counts): no overflow; setup repaired from -0.391 to +0.090 ns on the scaled estimate; the hold session's 222 SRAM input drivers and 5 repeaters on free spots; SRAM diodes within 37 um of their pins
 47,017,detailed route,-0.026,-0.053,-0.0175,0,0,1366800,run 29: whole sign-off run without the ECO (build/signoff/r29): setup -0.026 ns on 3 endpoints; hold -0.0056 (fast) and -0.0175 ns (shift at slow); clock slew; SRAM pin slew and capacitance; antenna and routing short pass; lvs passes; routing 65 min with one antenna round; drc not ended when recorded
 48,017,eco,-0.269,-1.364,-0.0271,0,0,1368100,ECO on run 29 (commit c4cf7d6; 4 threads; 51 min): sign-off's timing and layout groups (build/signoff/eco29_timing): setup worse (11 endpoints); hold unchanged
-49,017,drc,,,,,0,,run 28's GDS with the Metal5 fill pass of commit de21012 (sign-off drc alone; 14,563 s beside other runs): every item passes (863 rules and density; the extra rules' deck 0 ended)
+49,017,drc,,,,,0,,"run 28's GDS with the Metal5 fill pass of commit de21012 (sign-off drc alone; 14,563 s beside other runs): every item passes (863 rules and density; the extra rules' deck 0 ended)"
 50,018,eco,0.054,0,0.018,0,0,1366900,ECO of commit 63b59da on run 29's routed database (4 threads; 53 min): 2 cells sized up and 13 hold buffers; 29 nets routed again with no violation; sign-off's timing and layout groups (build/signoff/eco29t_timing): slack passes in every mode and corner; only the routing tool row open
 51,018,global route,0.15,,0.02,0,,,run 30 (whole flow of commit 6cc3902 from a clean clone; Makefile thread counts): tree pass moved 37 of 38 buffers with a detour over 100 um; the hold session's own figures after legalization; sign-off-style estimate at slow -0.088 ns setup and at fast -0.009 ns hold
 52,018,detailed route,-0.118,,0.030,0,0,,run 30: the flow's own routed database timed as sign-off's modes on sign-off's extraction (flow/eco_targets.tcl): setup -0.118 ns on 4 endpoints in the decoders; no hold endpoint under 0.03 ns; routing 91 min beside other runs with no violation and no antenna net
 53,018,eco,0.0059,0,0.080,0,0,,run 30 after the ECO of commit 63b59da (run by hand; 41 min): 2 buffers sized up and 4 nets routed again; whole sign-off run (build/signoff/delgany in the run's clone): slack electrical clocks antenna power gatesim macros ir and the netlist groups pass; routing open only on the tool row; own netlist simulations pass
+54,019,detailed route,-0.118,,0.030,0,0,,run 31 (the run of record: make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 8d4e71c): the flow's own routed database; final DEF and netlist byte for byte run 30's; routing 72 min with no violation
+55,019,eco,0.0059,0,0.080,0,0,1372000,run 31 after the ECO (in the make; 41 min): 2 buffers sized up and 4 nets routed again as in run 30; whole sign-off run: SIGNOFF OPEN with only the routing tool row open (28 groups pass; drc lvs slack and mutants among them); own simulations and 48 layout checks pass; 6 h 10 min in all
