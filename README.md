@@ -129,9 +129,10 @@ under Open.
   ECO 41 min (of which the router's pin access twice, about 15 min), the
   GDS with seal ring and fill 4 min, the whole sign-off run 2 h 50 min
   (bound by the extra rules' deck 0 of its drc, which runs on one core for
-  about 2 h 30 min) and the layout checks after it 7 min. Nothing was cut: the
-  drc deck is sign-off's own and cannot start before the final GDS, and
-  the routing and the ECO repeat only at their pinned thread counts.
+  about 2 h 30 min) and the layout checks after it 7 min. Nothing was
+  cut: the drc deck is sign-off's own and cannot start before the final
+  GDS, and the routing and the ECO repeat only at their pinned thread
+  counts. The run fits in one session with room to land.
 - Setup on run 31 after the ECO is +0.006 ns. The ECO aims at 0.03 ns on
   sign-off's extraction, and its trial on the extraction predicted
   +0.10 ns for north decoder 0's `state_q[253]`; the sized buffer's nets,
@@ -149,13 +150,14 @@ under Open.
 - Clock slew is judged at the sinks: sign-off's clocks item at the
   register clock pins at typ, and `scripts/check_clock_slew.tcl` at the
   register and macro clock pins at every corner. Inside the tree the
-  slowest edges are at the roots: the input of the CLK tree's first
-  buffer, driven by its pad cell, reads 428.5 ps at slow and 261.7 ps at
-  typ, the link clock's root 428.5 ps and the SPI clock's 310.0 ps at
-  slow. The macro clock pins read up to
-  227.1 ps at slow (bank 3's data macro), inside the macros' 476 ps. No
-  limit in the specification or the SDC binds these pins beyond the
-  Liberty limits that sign-off's electrical item applies.
+  slowest edges on run 31 are at the roots: the input of the CLK tree's
+  first buffer, driven by its pad cell, reads 428.5 ps at slow and
+  261.7 ps at typ, the link clock's root 428.5 ps and the SPI clock's
+  310.0 ps at slow (the last two read on run 30's identical database).
+  The macro clock pins read up to 227.1 ps at slow (bank 3's data macro),
+  inside the macros' 476 ps. No limit in the specification or the SDC
+  binds these pins beyond the Liberty limits that sign-off's electrical
+  item applies.
 - Sign-off's top-layer item counts each port, which on this padded chip is
   its bond pad on TopMetal2, as a net above Metal5 (48 of them with
   signoff 1.6d, tried again on run 31). It stays open as a `tool:` row;
