@@ -422,8 +422,11 @@ record that the release section of ``README.md`` names. For release 1.0
 they come from run 31: ``make views VIEW_EXTRACTION=build/signoff/delgany``
 after its ``make signoff``, at the release commit, built and checked all 20
 in 77 s, from the ECO's final database, the GDS that sign-off's drc and lvs
-read and the extraction that sign-off timed. Since the chip is not signed
-off, the views carry the open items below.
+read and the extraction that sign-off timed. Run 32 (``runs/020``)
+rebuilt them from a clean clone of commit 1e81333 (``make gds``, sign-off
+at ``--release``, then ``make views``) in 61 s: the same files, but for
+the dates in the SPEF and GDS. Since the chip is not signed off, the
+views carry the open items below.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +481,9 @@ Open items
        and does not count 1,024 markers inside the kit's pad cells, where a
        bond pad meets its I/O cell
    * - release bars (``signoff run --release``)
-     - not yet run on run 31; with the ``tool:`` row open it cannot pass
+     - SIGNOFF FAIL on run 31 (``runs/020``): at a release the ``tool:``
+       row counts as failed; the other 29 groups pass, and the record item
+       finds run 31's figures in the committed ``runs/signoff.csv``
 
 What has not been characterised:
 

@@ -330,11 +330,12 @@ of commit e89cf72, with run 31's database and GDS, two sign-off runs with
 14:00 (bench, size, design, slack, power, routing, exceptions and
 constrained in 979 s; placement, grid and macros in 162 s). The file
 they wrote is the one that run 31 wrote at its end, figure for figure. A
-whole release run takes as long as run 31's sign-off, about 3 h, and
-beside it would not have fitted in memory: sign-off's own process held
-11 GB and its drc decks 15 GB more while all of them ran. So the release
-run has not run; it is the next step, on run 31's database and the
-committed record.
+whole release run was taken to last as long as run 31's sign-off, about
+3 h, and beside it would not have fitted in memory: sign-off's own
+process held 11 GB and its drc decks 15 GB more while all of them ran.
+So the release run did not run beside run 31. It ran after it, from 17:45
+the same day, on run 31's database and the committed record, in 32 min,
+since at a release sign-off leaves out the kit's extra rules (runs/020).
 
 Before they landed, a clone of commit e89cf72 with this record's files
 and that runs/signoff.csv passed CI (``.ci/run`` with an empty home, 26

@@ -54,3 +54,5 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 53,018,eco,0.0059,0,0.080,0,0,,run 30 after the ECO of commit 63b59da (run by hand; 41 min): 2 buffers sized up and 4 nets routed again; whole sign-off run (build/signoff/delgany in the run's clone): slack electrical clocks antenna power gatesim macros ir and the netlist groups pass; routing open only on the tool row; own netlist simulations pass
 54,019,detailed route,-0.118,,0.030,0,0,,run 31 (the run of record: make signoff SIGNOFF_FLAGS=--record from a clean clone of commit 8d4e71c): the flow's own routed database; final DEF and netlist byte for byte run 30's; routing 72 min with no violation
 55,019,eco,0.0059,0,0.080,0,0,1372000,run 31 after the ECO (in the make; 41 min): 2 buffers sized up and 4 nets routed again as in run 30; whole sign-off run: SIGNOFF OPEN with only the routing tool row open (28 groups pass; drc lvs slack and mutants among them); own simulations and 48 layout checks pass; 6 h 10 min in all
+56,020,signoff release,0.0059,0,0.080,0,0,1372000,release run (signoff run --release -j 6) on run 31's final database and GDS in a clean clone of commit 1e81333: SIGNOFF FAIL with only the routing tool row failed (29 groups pass); record passed 19 of 19 against the committed runs/signoff.csv; drc without the kit's extra rules (left out at a release of over 10000 cells); 32 min
+57,020,eco,0.0059,0,0.080,0,0,1372000,run 32 (make gds from a clean clone of commit 1e81333; Makefile thread counts; 2 h 11 min): placement tree route guides and the flow's and ECO's final DEF and netlist byte for byte run 31's; sign-off at --release: same figures and verdict as the release run; own simulations pass; own layout checks 60 of 60; make views 20 in 61 s

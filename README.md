@@ -30,8 +30,11 @@ TopMetal2 as nets above Metal5; `scripts/check_signal_layers.py` stands
 in for it and finds every routed signal on Metal1 to Metal5. The
 project's netlist simulations and its 48 layout checks pass on the
 run. Only SIGNOFF PASS is signed off. Release 1.0 below names the release
-commit, its views and what stays open for it: that item, and sign-off's
-release run, which has not run yet.
+commit, its views and what stays open for it: that item alone. Sign-off's
+release run on run 31 (`signoff run --release`, runs/020) gives SIGNOFF
+FAIL, since at a release the `tool:` row counts as failed: its other 29
+groups pass, the record item among them, which finds run 31's 17 figures
+in the committed runs/signoff.csv.
 
 ## Targets and results
 
@@ -93,7 +96,9 @@ thread counts. Runs 17 to 19 are in runs/009 to runs/012.
 | verdict | SIGNOFF OPEN: 28 groups passed; open: routing (its `tool:` row); not applicable: frozen, rebuilt, levels, faults, record (the record item wrote the 17 figures) |
 | own checks | netlist simulations (`make own-sims`) pass in the run; layout checks 48 of 48 in the run, and 60 of 60 with the release commit's `make own-layout` on the same database and extraction |
 | hand-off views | `make views VIEW_EXTRACTION=build/signoff/delgany` after `make signoff`, in the same checkout: 20 views in build/views (GDS with seal ring and fill, netlists with and without the physical cells, SPEF and a Liberty model for each of the three corners, SDC for func, bist and shift beside the source constraints, LEF abstract, pad list and bond map); run 31's took 77 s at the release commit. Without `VIEW_EXTRACTION` the target extracts the database again with sign-off's parasitics group. None is committed but doc/pads.csv and doc/pads.rst |
-| pending | signoff/pending: `delgany:routing`, a `tool:` row (the top-layer item counts the 48 signal bond pads on TopMetal2 as nets above Metal5; `scripts/check_signal_layers.py` stands in). Not yet run: `signoff run --release` on run 31 (Open) |
+| release run | `signoff run signoff/delgany.toml -D stage=eco --release -j 6` on run 31's final database and GDS, in a clean clone of commit 1e81333 (the release commit's files and its runs/signoff.csv), 32 min (runs/020): SIGNOFF FAIL, 29 groups passed; failed: routing, on its `tool:` row alone; not applicable: frozen, rebuilt, levels, faults. record passed 19 of 19 items against the committed runs/signoff.csv; mutants passed with the design's own bench alone (90% of 30, 75% of 20 in control); drc passed its main rules and density, and at a release of over 10,000 cells sign-off does not run the kit's extra rules (run 31's own sign-off run passed all six of their decks) |
+| clean rebuild | run 32 (runs/020): `make gds` from a clean clone of commit 1e81333 with an empty build folder, 2 h 11 min; its placement, tree, route guides and the flow's and the ECO's final DEF and netlist are byte for byte run 31's, and its GDS with seal ring and fill differs only in its dates. The `signoff` target's steps at `--release` on it (without a second ECO): SIGNOFF FAIL on the `tool:` row alone, with run 31's figures character for character and record passing; own simulations pass; layout checks 60 of 60; `make views` 20 views in 61 s, the same as run 31's but for the dates in the SPEF and GDS |
+| pending | signoff/pending: `delgany:routing`, a `tool:` row (the top-layer item counts the 48 signal bond pads on TopMetal2 as nets above Metal5; `scripts/check_signal_layers.py` stands in) |
 | integration | doc/integration.rst (supplies, resets, link and SPI timing, registers, BIST, scan, views, open items), doc/pads.rst |
 
 ## RTL freeze
@@ -132,19 +137,15 @@ under Open.
   about 2 h 30 min) and the layout checks after it 7 min. Nothing was
   cut: the drc deck is sign-off's own and cannot start before the final
   GDS, and the routing and the ECO repeat only at their pinned thread
-  counts. The run fits in one session with room to land.
+  counts. The run fits in one session with room to land. Run 32
+  (runs/020), the same flow with less beside it, reached the GDS with seal
+  ring and fill in 2 h 11 min against run 31's 3 h 15 min, with the same
+  files.
 - Setup on run 31 after the ECO is +0.006 ns. The ECO aims at 0.03 ns on
   sign-off's extraction, and its trial on the extraction predicted
   +0.10 ns for north decoder 0's `state_q[253]`; the sized buffer's nets,
   routed again, took the difference. The ECO runs once and does not
   check its own result before sign-off.
-- `signoff run --release` has not run on run 31. It refuses `--record`
-  ("CI and releases compare figures with the record"), so it must follow
-  the commit of the run of record's runs/signoff.csv, and it takes as long
-  as a whole sign-off run, about 2 h 50 min, which did not fit beside the
-  run of record in this session's memory (sign-off's own process holds
-  11 GB and its drc decks 15 GB more). It is the first step of the next
-  session; with the `tool:` row open it cannot pass.
 - `scripts/finish_gds.py` prints a density window under the kit's minimum
   as a note and does not stop; sign-off's density items judge it.
 - Clock slew is judged at the sinks: sign-off's clocks item at the
