@@ -3,7 +3,8 @@
 # Returns {key copy} for a flip-flop that is one of three copies of a voted
 # register, or an empty list. Copies of one register share the key. The
 # copy bands hold whole units; in the single logic the copies are the
-# tmr_reg flops, the generate loops over copies and the a/b/c synchronizers.
+# tmr_reg flops, the generate loops over copies, the a/b/c synchronizers
+# and the FIFO pointers.
 proc copy_of {name} {
     set name [string map {\\ ""} $name]
     if {[regexp {^u_core/u_copy([0-2])/(.*)$} $name -> copy rest]} {
@@ -23,6 +24,11 @@ proc copy_of {name} {
     }
     if {[regexp {^(.*/(?:bist_enable_q|command_toggle_q))\[([0-2])\](.*)$} $name -> head copy tail]} {
         return [list "$head$tail" $copy]
+    }
+    # The FIFO pointers are arrays of three 4-bit copies, which synthesis
+    # flattens into one 12-bit register with copy 0 in the top bits.
+    if {[regexp {^(.*/u_(?:rx|tx)_fifo/(?:wr|rd)_gray_q)\[([0-9]+)\](.*)$} $name -> head index tail] && $index < 12} {
+        return [list "$head\[[expr {$index % 4}]\]$tail" [expr {2 - $index / 4}]]
     }
     return {}
 }

@@ -24,9 +24,7 @@ module clock_reset (
     output logic       link_rst_n,
     output logic       fifo_rst_n,
     output logic       test_mode,
-    output logic       scan_enable,
-    output logic       core_reset_disagree,
-    output logic       link_reset_disagree
+    output logic       scan_enable
 );
 
     // Test clock muxes
@@ -79,14 +77,14 @@ module clock_reset (
         );
     end
 
-    tmr_vote #(
-        .FULL_COMPARE(1'b1)
-    ) u_single_vote (
+    // The chains can release a cycle apart, so this vote and the link's
+    // count no disagreement.
+    tmr_vote u_single_vote (
         .a       (core_rst_n[0]),
         .b       (core_rst_n[1]),
         .c       (core_rst_n[2]),
         .y       (single_rst_n),
-        .disagree(core_reset_disagree)
+        .disagree()
     );
 
     // The link reset is a scan flip-flop in csr. It is blocked in TEST_MODE
@@ -109,14 +107,12 @@ module clock_reset (
         );
     end
 
-    tmr_vote #(
-        .FULL_COMPARE(1'b1)
-    ) u_link_vote (
+    tmr_vote u_link_vote (
         .a       (link_sync_n[0]),
         .b       (link_sync_n[1]),
         .c       (link_sync_n[2]),
         .y       (link_rst_n),
-        .disagree(link_reset_disagree)
+        .disagree()
     );
 
     // CLK sides of the FIFOs

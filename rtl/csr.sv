@@ -10,6 +10,7 @@
 module csr (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic [2:0]  copy_rst_n,
 
     // Configuration
     output logic        link_reset,
@@ -60,7 +61,6 @@ module csr (
     input  logic        disagree_bist,
     input  logic        disagree_spi,
     input  logic        disagree_link_toggle,
-    input  logic        disagree_reset,
 
     // BIST
     output logic        bist_start,
@@ -477,9 +477,21 @@ module csr (
                          | disagree_decode_north_a | disagree_decode_north_b | disagree_decode_north_c;
 
     assign single_differ = (|disagree_bank) | disagree_read_pipeline | disagree_rx_fifo | disagree_tx_fifo
-                         | disagree_bist | spi_disagree_rise | link_disagree_event | disagree_reset
+                         | disagree_bist | spi_disagree_rise | link_disagree_event
                          | toggle_seen_disagree | armed_disagree | bist_start_disagree
                          | ctrl_disagree | scrub_disagree | inject_disagree;
+
+    // The reset chains of the copies can release a cycle apart, and the
+    // copies then differ for one cycle, so that cycle is not counted.
+    logic copies_running_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            copies_running_q <= 1'b0;
+        end else begin
+            copies_running_q <= &copy_rst_n;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -496,10 +508,10 @@ module csr (
             uncorrectable_q <= uncorrectable_voted;
             parity_q <= {1'b0, rx_parity_error} + {1'b0, tx_parity_error};
             scrub_pass_q <= scrub_pass_voted;
-            queue_differ_q <= queue_differ;
-            sched_differ_q <= sched_differ;
-            decode_differ_q <= decode_differ;
-            single_differ_q <= single_differ;
+            queue_differ_q <= queue_differ & copies_running_q;
+            sched_differ_q <= sched_differ & copies_running_q;
+            decode_differ_q <= decode_differ & copies_running_q;
+            single_differ_q <= single_differ & copies_running_q;
         end
     end
 

@@ -54,9 +54,6 @@ module delgany_core
     logic       scan_enable;
     logic       link_reset;
 
-    logic       core_reset_disagree;
-    logic       link_reset_disagree;
-
     clock_reset u_clock_reset (
         .CLK         (CLK),
         .RX_CLK      (RX_CLK),
@@ -74,9 +71,7 @@ module delgany_core
         .link_rst_n  (link_rst_n),
         .fifo_rst_n  (fifo_rst_n),
         .test_mode   (test_mode),
-        .scan_enable (scan_enable),
-        .core_reset_disagree(core_reset_disagree),
-        .link_reset_disagree(link_reset_disagree)
+        .scan_enable (scan_enable)
     );
 
     // Signals of the three copies
@@ -226,14 +221,14 @@ module delgany_core
     );
 
     // Link disagreement crossing
-    // A disagreement of the voters on RX_CLK (links, the FIFOs' RX_CLK sides
-    // and the link reset) lasts one RX_CLK cycle, so it toggles a flag that
+    // A disagreement of the voters on RX_CLK (links and the FIFOs' RX_CLK
+    // sides) lasts one RX_CLK cycle, so it toggles a flag that
     // csr counts as one event per edge.
     logic link_disagree;
     logic link_disagree_toggle_q;
 
     assign link_disagree = rx_link_disagree | tx_link_disagree | rx_fifo_wr_disagree
-                         | tx_fifo_rd_disagree | link_reset_disagree;
+                         | tx_fifo_rd_disagree;
 
     always_ff @(posedge rx_clk or negedge link_rst_n) begin
         if (!link_rst_n) begin
@@ -600,6 +595,7 @@ module delgany_core
     csr u_csr (
         .clk                    (CLK),
         .rst_n                  (single_rst_n),
+        .copy_rst_n             (core_rst_n),
         .link_reset             (link_reset),
         .scrub_enable           (scrub_enable),
         .scrub_interval         (scrub_interval),
@@ -642,7 +638,6 @@ module delgany_core
         .disagree_bist          (disagree_bist),
         .disagree_spi           (disagree_spi),
         .disagree_link_toggle   (link_disagree_toggle_q),
-        .disagree_reset         (core_reset_disagree),
         .bist_start             (bist_start),
         .bist_running           (bist_running),
         .bist_done              (bist_done),

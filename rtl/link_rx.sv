@@ -129,7 +129,6 @@ module link_rx (
     // Start-up clear, synchronized from each copy
     logic [2:0] init_seen;
     logic       init_done;
-    logic       init_disagree;
 
     sync_2ff u_init_sync_a (
         .clk  (clk),
@@ -152,12 +151,14 @@ module link_rx (
         .q    (init_seen[2])
     );
 
+    // The chains can take init_done a cycle apart, so their vote counts no
+    // disagreement.
     tmr_vote u_init_vote (
         .a       (init_seen[0]),
         .b       (init_seen[1]),
         .c       (init_seen[2]),
         .y       (init_done),
-        .disagree(init_disagree)
+        .disagree()
     );
 
     // Credits
@@ -188,6 +189,6 @@ module link_rx (
 
     assign rx_credit = credit_q;
 
-    assign disagree = valid_disagree | frame_disagree | init_disagree | credit_disagree;
+    assign disagree = valid_disagree | frame_disagree | credit_disagree;
 
 endmodule

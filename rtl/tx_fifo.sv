@@ -52,10 +52,7 @@ module tx_fifo (
     logic [2:0] rd_remote_rst_n;
     logic       wr_remote_voted_n;
     logic       rd_remote_voted_n;
-    logic       wr_reset_disagree;
-    logic       rd_reset_disagree;
     logic       rd_gray_disagree;
-    logic       wr_seen_disagree;
     logic       wr_side_rst_n;
     logic       rd_side_rst_n;
 
@@ -75,24 +72,22 @@ module tx_fifo (
         );
     end
 
-    tmr_vote #(
-        .FULL_COMPARE(1'b1)
-    ) u_wr_reset_vote (
+    // The three chains of one reset can release a cycle apart, so these
+    // votes count no disagreement.
+    tmr_vote u_wr_reset_vote (
         .a       (wr_remote_rst_n[0]),
         .b       (wr_remote_rst_n[1]),
         .c       (wr_remote_rst_n[2]),
         .y       (wr_remote_voted_n),
-        .disagree(wr_reset_disagree)
+        .disagree()
     );
 
-    tmr_vote #(
-        .FULL_COMPARE(1'b1)
-    ) u_rd_reset_vote (
+    tmr_vote u_rd_reset_vote (
         .a       (rd_remote_rst_n[0]),
         .b       (rd_remote_rst_n[1]),
         .c       (rd_remote_rst_n[2]),
         .y       (rd_remote_voted_n),
-        .disagree(rd_reset_disagree)
+        .disagree()
     );
 
     assign wr_side_rst_n = wr_rst_n & wr_remote_voted_n;
@@ -127,6 +122,8 @@ module tx_fifo (
     end
 
     // Pointer crossings, one chain per copy
+    // The chains of one pointer can take a change a cycle apart, so the
+    // votes of what they see count no disagreement.
     logic [3:0] wr_gray_seen [3];
     logic [3:0] rd_gray_seen [3];
 
@@ -158,7 +155,6 @@ module tx_fifo (
     logic       wr_accept;
     logic       wr_parity;
     logic       wr_gray_disagree;
-    logic       rd_seen_disagree;
 
     tmr_vote #(
         .WIDTH       (4),
@@ -172,14 +168,13 @@ module tx_fifo (
     );
 
     tmr_vote #(
-        .WIDTH       (4),
-        .FULL_COMPARE(1'b1)
+        .WIDTH(4)
     ) u_rd_seen_vote (
         .a       (rd_gray_seen[0]),
         .b       (rd_gray_seen[1]),
         .c       (rd_gray_seen[2]),
         .y       (rd_gray_synced),
-        .disagree(rd_seen_disagree)
+        .disagree()
     );
 
     assign wr_binary = gray_to_binary(wr_gray);
@@ -256,14 +251,13 @@ module tx_fifo (
     );
 
     tmr_vote #(
-        .WIDTH       (4),
-        .FULL_COMPARE(1'b1)
+        .WIDTH(4)
     ) u_wr_seen_vote (
         .a       (wr_gray_seen[0]),
         .b       (wr_gray_seen[1]),
         .c       (wr_gray_seen[2]),
         .y       (wr_gray_synced),
-        .disagree(wr_seen_disagree)
+        .disagree()
     );
 
     assign rd_binary = gray_to_binary(rd_gray);
@@ -303,7 +297,7 @@ module tx_fifo (
 
     assign parity_error = parity_error_q;
 
-    assign disagree = wr_gray_disagree | rd_seen_disagree | wr_reset_disagree | used_disagree;
-    assign rd_disagree = rd_gray_disagree | wr_seen_disagree | rd_reset_disagree;
+    assign disagree = wr_gray_disagree | used_disagree;
+    assign rd_disagree = rd_gray_disagree;
 
 endmodule
