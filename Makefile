@@ -233,7 +233,9 @@ early: place
 	signoff run $(CONFIG) --early $(PLACE_ODB) --out $(BUILD)/signoff/early
 
 check-floorplan: place
-	CHECK_ODB=$(PLACE_ODB) openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	python3 scripts/voted_registers.py $(RESULTS)/1_2_yosys.v $(BUILD)/flow/voted_registers.tsv
+	CHECK_ODB=$(PLACE_ODB) VOTED_REGISTERS=$(BUILD)/flow/voted_registers.tsv \
+		openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 own-checks: place
 	CHECK_ODB=$(PLACE_ODB) tests/own_checks.sh

@@ -2,7 +2,9 @@
 #
 #   CHECK_ODB=build/flow/.../3_place.odb openroad -exit scripts/check_floorplan.tcl
 #
-# CHECK_CONFIG names the flow settings (default flow/config.mk). With
+# CHECK_CONFIG names the flow settings (default flow/config.mk),
+# VOTED_REGISTERS the flip-flop triples of the netlist's voters and
+# COPIES_TCL the copy rules (default flow/copies.tcl). With
 # SCAN_STITCHED=0 the chains are not traced, only full scan is held.
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -323,7 +325,7 @@ if {!$complete} {
 # Copy separation: the copies of every voted register at least 20 um
 # apart, edge to edge. The flow's copy_of tells which flip-flops are copies
 # of one register.
-source [file join $root flow copies.tcl]
+source [expr {[info exists ::env(COPIES_TCL)] ? $::env(COPIES_TCL) : [file join $root flow copies.tcl]}]
 set copies {}
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
@@ -335,6 +337,67 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $copies] == 0} {
     fault "no flip-flop is a copy of a voted register"
+}
+
+# Every flip-flop triple behind a voter of the netlist must be keyed as the
+# copies 0, 1 and 2 of one register, so that no voted register escapes the
+# separation below. scripts/voted_registers.py writes the triples.
+set voted_file [expr {[info exists ::env(VOTED_REGISTERS)] ? $::env(VOTED_REGISTERS) : ""}]
+if {$voted_file eq "" || ![file readable $voted_file]} {
+    fault "no list of voted registers in VOTED_REGISTERS ('$voted_file')"
+} else {
+    set flop_names {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            dict set flop_names [string map {\\ ""} [$inst getName]] 1
+        }
+    }
+    set triples 0
+    set unkeyed 0
+    set handle [open $voted_file]
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set names [split $line "\t"]
+        if {[llength $names] != 3} {
+            fault "unreadable line in $voted_file: $line"
+            continue
+        }
+        incr triples
+        set keys {}
+        set numbers {}
+        set missing {}
+        foreach name $names {
+            if {![dict exists $flop_names $name]} {
+                lappend missing $name
+                continue
+            }
+            lassign [copy_of $name] key copy
+            lappend keys $key
+            lappend numbers $copy
+        }
+        if {$missing ne "" || [llength [lsort -unique $keys]] != 1 || [lindex $keys 0] eq "" || [lsort $numbers] ne {0 1 2}} {
+            incr unkeyed
+            if {$unkeyed > 10} {
+                continue
+            }
+            if {$missing ne ""} {
+                fault "voted flip-flops missing from the database: [join $missing {, }]"
+            } else {
+                fault "voted register not keyed as one register's copies 0, 1 and 2: [join $names {, }]"
+            }
+        }
+    }
+    close $handle
+    if {$unkeyed > 10} {
+        fault "[expr {$unkeyed - 10}] more voted registers not keyed"
+    }
+    if {$triples == 0} {
+        fault "$voted_file holds no voted register"
+    } elseif {$unkeyed == 0} {
+        note "$triples flip-flop triples behind the netlist's voters, each keyed as one register"
+    }
 }
 set odd_registers 0
 set close_registers 0

@@ -11,6 +11,7 @@ results=build/flow/results/ihp-sg13g2/delgany/base
 odb=${CHECK_ODB:-$results/3_place.odb}
 final_odb=${FINAL_ODB:-$results/6_final.odb}
 final_gds=${FINAL_GDS:-$results/6_final.gds}
+netlist=${SYNTH_NETLIST:-$results/1_2_yosys.v}
 signoff_out=${SIGNOFF_OUT:-build/signoff/delgany}
 work=${CHECK_WORK:-build/own_checks}
 rm -rf "$work"
@@ -60,20 +61,38 @@ expect pass pad_table tclsh flow/pad_table.tcl check rtl/delgany.sv
 sed -e '/u_pad_tx_data3 /s/sg13g2_IOPadOut16mA/sg13g2_IOPadOut30mA/' rtl/delgany.sv > "$work/delgany_bad.sv"
 expect fail pad_table_bad tclsh flow/pad_table.tcl check "$work/delgany_bad.sv"
 
+# Flip-flop triples behind the voters, and the list's own check on a netlist
+# in which one voter of rx_fifo's write pointer is no longer a voter module
+voted=$work/voted_registers.tsv
+expect pass voted_registers python3 scripts/voted_registers.py "$netlist" "$voted"
+sed -e 's/tmr_vote\$delgany\.u_core\.u_rx_fifo\.u_wr_gray_vote/gray_vote$delgany.u_core.u_rx_fifo.u_wr_gray_vote/' "$netlist" > "$work/voters_lost.v"
+expect_fault "FAIL 84 voters in .*, 85 in the RTL" voted_registers_lost python3 scripts/voted_registers.py "$work/voters_lost.v" "$work/voters_lost.tsv"
+rm -f "$work/voters_lost.v"
+
 # Floorplan targets on the placed database
 if [ ! -f "$odb" ]; then
     echo "MISS floorplan: no placed database at $odb"
     failed=$((failed + 1))
 else
-    expect pass floorplan env CHECK_ODB="$odb" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+    expect pass floorplan env CHECK_ODB="$odb" VOTED_REGISTERS="$voted" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
     expect pass damage env GOOD_ODB="$odb" BAD_ODB="$work/bad.odb" openroad -no_init -no_splash -exit tests/faults/damage_floorplan.tcl
-    expect fail floorplan_bad env CHECK_ODB="$work/bad.odb" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+    expect fail floorplan_bad env CHECK_ODB="$work/bad.odb" VOTED_REGISTERS="$voted" SCAN_STITCHED=0 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 fi
 
 # Copy separation: copy 1 of a register moved beside copy 0
 if [ -f "$odb" ]; then
     expect pass damage_copies env GOOD_ODB="$odb" BAD_ODB="$work/bad_copies.odb" "${openroad[@]}" tests/faults/damage_copies.tcl
-    expect_fault "FAIL copies of u_copy/" floorplan_copies env CHECK_ODB="$work/bad_copies.odb" SCAN_STITCHED=0 "${openroad[@]}" scripts/check_floorplan.tcl
+    expect_fault "FAIL copies of u_copy/" floorplan_copies env CHECK_ODB="$work/bad_copies.odb" VOTED_REGISTERS="$voted" SCAN_STITCHED=0 "${openroad[@]}" scripts/check_floorplan.tcl
+fi
+
+# Copy keys: without the FIFO pointers' rule, copy_of leaves their 16
+# triples unkeyed, and the check must name them; without the list it fails
+if [ -f "$odb" ]; then
+    sed -e 's/(?:wr|rd)_gray_q/(?:wr|rd)_grey_q/' flow/copies.tcl > "$work/copies_unkeyed.tcl"
+    expect_fault "FAIL voted register not keyed as one register's copies 0, 1 and 2: u_core/u_rx_fifo/rd_gray_q" floorplan_unkeyed \
+        env CHECK_ODB="$odb" VOTED_REGISTERS="$voted" COPIES_TCL="$work/copies_unkeyed.tcl" SCAN_STITCHED=0 "${openroad[@]}" scripts/check_floorplan.tcl
+    expect_fault "FAIL no list of voted registers" floorplan_no_list \
+        env CHECK_ODB="$odb" VOTED_REGISTERS="$work/none.tsv" SCAN_STITCHED=0 "${openroad[@]}" scripts/check_floorplan.tcl
 fi
 
 # TopMetal2 spacing on small drawn layouts
@@ -141,7 +160,7 @@ if [ "$stage" = final ]; then
         "${openroad[@]}" scripts/check_clock_slew.tcl
     rm -rf "$work/slew_signoff"
 
-    expect pass floorplan_final env CHECK_ODB="$final_odb" "${openroad[@]}" scripts/check_floorplan.tcl
+    expect pass floorplan_final env CHECK_ODB="$final_odb" VOTED_REGISTERS="$voted" "${openroad[@]}" scripts/check_floorplan.tcl
     for mode in func bist; do
         expect pass "sram_$mode" env CHECK_MODE="$mode" CHECK_ODB="$final_odb" SIGNOFF_OUT="$signoff_out" "${openroad[@]}" scripts/check_sram_paths.tcl
     done
