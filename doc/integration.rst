@@ -133,17 +133,12 @@ reset_outputs`` holds ``RST_N`` low for the 100 ns minimum, sees no output
 unknown over the next 1,324 core cycles and counts the 8 request credits.
 
 The SPI slave has no reset synchronizer, since ``SCK`` runs only inside a
-frame. A frame that is in progress when ``RST_N`` rises is ignored up to the
-next rise of ``SPI_CS_N``, and the slave waits until the core has seen
-``SPI_CS_N`` high. ``interface.rst`` gives no minimum time from ``RST_N``
-rising to the first frame. The testbench starts it 100 ns later.
+frame. After ``RST_N`` it waits until the core has seen ``SPI_CS_N`` high,
+which is why ``interface.rst`` (Resets) keeps ``SPI_CS_N`` high for 100 ns
+after ``RST_N`` rises.
 
 The link reset restarts the link without touching the memory. The host
-firmware must follow the restart rule of ``interface.rst`` (Resets): stop
-sending and forget both credit counts, ignore ``TX_VALID`` and
-``RX_CREDIT`` from the frame that sets the reset to the one that clears
-it, and grant response credits again only after the first new request
-credit. It must not set the link reset while BIST runs.
+firmware must follow the restart rule of ``interface.rst`` (Resets).
 
 Clocks and pin timing
 ---------------------
@@ -172,9 +167,11 @@ Clocks and pin timing
      - up to 10 MHz, only inside a frame
      - SPI slave
 
-The three input clocks are asynchronous to each other. The constraints take
-3% of each period as setup uncertainty and 50 ps for hold, and give no
-separate figure for jitter or duty cycle.
+The three input clocks are asynchronous to each other. The frequencies above
+are the nominal ones, at which the constraints time the chip and the
+testbench runs it. ``interface.rst`` (Ports) gives the range in which
+function holds. The constraints take 3% of each period as setup uncertainty
+and 50 ps for hold, and give no separate figure for jitter or duty cycle.
 
 The budgets at the pins come from ``constraints/functional.tcl`` and
 ``constraints/common.tcl``, which sign-off uses in modes ``func`` and
@@ -223,10 +220,8 @@ low and ``RX_VALID`` and ``TX_CREDIT`` are ignored.
 
 In the other direction the chip starts a response only while it holds a
 response credit, which the host grants with one-cycle pulses on
-``TX_CREDIT``. The chip counts up to 31. ``interface.rst`` asks the host to
-grant its first response credits after the first request credit only for
-the link reset. The testbench does the same after ``RST_N``, which keeps a
-credit pulse from reaching a link that is still in reset.
+``TX_CREDIT``. The chip counts up to 31. ``interface.rst`` (Resets) says
+when the host may grant its first response credits after a reset.
 
 SPI and registers
 -----------------
@@ -248,10 +243,9 @@ for a read and whose bits 6:0 are the register address.
      - command byte, one turnaround byte, 16 data bits on ``SPI_MISO``
      - 32
 
-A write takes effect once, after its last data bit, and a frame cut short
-writes nothing. ``SPI_MISO`` is low outside the data bits. All registers
-are 16 bits wide, counters saturate at 0xFFFF, and any write to a counter
-clears it. The bit fields are in ``interface.rst`` (Registers).
+``interface.rst`` (SPI) gives the frame rules, when a write takes effect
+and the bit fields. All registers are 16 bits wide, counters saturate at
+0xFFFF, and any write to a counter clears it.
 
 .. list-table::
    :header-rows: 1
@@ -497,5 +491,3 @@ What has not been characterised:
   BIST fail bits are seen set only with the bench's own planted faults (a
   stuck bit, a coupling fault).
 - Scan capture, ATPG and fault coverage (above).
-- The link reset in ``TEST_MODE``. The RTL blocks it there, but
-  ``interface.rst`` does not specify it and no test sets it.

@@ -18,7 +18,7 @@ Ports
      - function
    * - ``RX_CLK``
      - in
-     - 100 MHz
+     - 25 to 100 MHz
      - receive link clock from the host; also clocks the transmit link
    * - ``RX_VALID``
      - in
@@ -34,7 +34,7 @@ Ports
      - one high cycle returns one request credit
    * - ``TX_CLK``
      - out
-     - 100 MHz
+     - as ``RX_CLK``
      - ``RX_CLK`` inverted; the host samples on its rising edge
    * - ``TX_VALID``
      - out
@@ -50,7 +50,7 @@ Ports
      - one high cycle grants one response credit
    * - ``CLK``
      - in
-     - 117.5 MHz
+     - 80 to 117.5 MHz
      - core clock; 25 MHz in scan shift
    * - ``RST_N``
      - in
@@ -88,6 +88,10 @@ Ports
      - in
      - static
      - test mode; low in normal operation
+
+The three clocks are asynchronous and may run in any ratio within these
+ranges. Times given below in microseconds are for ``RX_CLK`` at 100 MHz and
+``CLK`` at 117.5 MHz.
 
 Board timing: receive data and ``TX_CREDIT`` arrive 1.0 to 4.0 ns after
 ``RX_CLK`` rises. The host needs ``TX_DATA``, ``TX_VALID`` and ``RX_CREDIT``
@@ -167,6 +171,9 @@ The chip starts a response only while it holds a response credit. The host
 grants one with each one-cycle pulse on ``TX_CREDIT``, and the chip counts up
 to 31 outstanding credits. Once started, a response is sent in five
 consecutive cycles, and a following response may start in the next cycle.
+Without contention, a read's response header leaves at most 6 ``RX_CLK``
+cycles plus 12 ``CLK`` cycles after the ``RX_CLK`` edge that samples its
+last request beat.
 
 Memory behaviour
 ----------------
@@ -200,8 +207,11 @@ outcomes where requests meet on one word:
    * - write after write
      - the younger write's bytes win where both are enabled
    * - byte writes to one word in a row
-     - merged in the queue while the older write waits; the result equals
-       applying them one after the other
+     - merged in the queue into one write while the older write waits, with
+       the data of applying them one after the other. Writes whose enables
+       together cover all eight bytes become one full-word write, which
+       reads nothing, so it counts nothing and clears poison, and an armed
+       ``INJECT`` goes into it. Whether writes merge depends on timing.
    * - write after read
      - the read returns the data from before the write, however long the
        read waits for a response credit
@@ -213,7 +223,10 @@ outcomes where requests meet on one word:
      - both see the corrected word; the order is free
    * - BIST against traffic
      - BIST waits for accesses in flight, holds traffic while it runs and
-       leaves every word holding zero; queued writes then take effect
+       leaves every word holding zero; queued writes then take effect. A
+       request whose last beat comes 100 ns or more after the keyed write's
+       last data bit waits for the run, and an earlier one may be served
+       before or after it.
 
 Response credits never reorder responses. A read waits at the head of the
 queue until the transmit FIFO has room for it, and everything behind it
@@ -254,17 +267,22 @@ discarded. Writes that have left it still take effect, and reads not yet
 answered are discarded and never answered. A host that must keep its last
 writes first waits until all 8 request credits have come back, granting
 response credits as needed, so that the receive FIFO is empty. After the
-link reset is cleared, the chip grants 8 fresh request credits. The host
-grants its response credits again only after it has seen the first of these,
-so that no credit pulse reaches the chip while its link is still in reset.
-From the SPI frame that sets the link reset to the one that clears it, the
+link reset is cleared, the chip grants 8 fresh request credits. From the
+SPI frame that sets the link reset until the frame that clears it begins, the
 host ignores ``TX_VALID`` and ``RX_CREDIT``, since a response or credit can
-still leave while the reset crosses into the link clock. The host must not
-set the link reset while BIST runs: a read held behind BIST is not yet in the
-pipeline that the reset clears, and would be answered after the restart.
+still leave while the reset crosses into the link clock. The fresh credits
+can come before the clearing frame ends. The host must not set the link
+reset while BIST runs: a read held behind BIST is not yet in the pipeline
+that the reset clears, and would be answered after the restart.
 
-After ``RST_N`` rises, an SPI frame already in progress is ignored up to the
-next rise of ``SPI_CS_N``.
+After ``RST_N``, as after a link reset, the host grants its first response
+credits only after it has seen the first request credit, so that no credit
+pulse reaches the chip while its link is still in reset.
+
+``SPI_CS_N`` must stay high for at least 100 ns after ``RST_N`` rises. A
+frame in progress when ``RST_N`` rises is ignored up to the next rise of
+``SPI_CS_N``, and a frame that starts less than 100 ns after it can be
+ignored in the same way.
 
 SPI
 ---
@@ -275,17 +293,20 @@ Mode 0: the master changes ``SPI_MOSI`` on SCK falling and samples
 read, bits 6:0 the register address.
 
 - write: the command byte and 16 data bits, 24 SCK cycles. The register is
-  written once, after the last data bit. Further bits up to ``SPI_CS_N``
-  rising are ignored, and a frame cut short writes nothing.
-- read: the command byte, one turnaround byte (MOSI ignored) and 16 data
-  bits on ``SPI_MISO``, 32 SCK cycles. The register is read once, during the
-  turnaround byte. ``SPI_MISO`` is low outside the data bits.
+  written once, within 4 CLK cycles of the SCK rise that samples the last
+  data bit. Further bits up to ``SPI_CS_N`` rising are ignored, and a frame
+  cut short writes nothing.
+- read: the command byte, one turnaround byte and 16 data bits on
+  ``SPI_MISO``, 32 SCK cycles. MOSI is ignored after the command byte. The
+  register is read once, during the turnaround byte. ``SPI_MISO`` is low
+  outside the data bits.
 
 Registers
 ~~~~~~~~~
 
-All registers are 16 bits. Unlisted addresses read 0 and ignore writes.
-Counters saturate at 0xFFFF and any write to a counter clears it.
+All registers are 16 bits. Unlisted addresses, and bits that a row does not
+name, read 0 and ignore writes. Counters saturate at 0xFFFF and any write to
+a counter clears it.
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +343,14 @@ Counters saturate at 0xFFFF and any write to a counter clears it.
      - ``CORRECTED``
      - counter
      - 0
-     - reads (host, partial-write and scrub) with status 01
+     - reads (host, partial-write and scrub) with status 01, where a scrub
+       read discarded by a rewind (``plan.rst``, Scheduler slots) is not
+       counted
    * - 0x05
      - ``UNCORRECTABLE``
      - counter
      - 0
-     - reads (host, partial-write and scrub) with status 10
+     - the same with status 10
    * - 0x06
      - ``PARITY``
      - counter
@@ -376,7 +399,7 @@ Counters saturate at 0xFFFF and any write to a counter clears it.
      - RW
      - 0x7F7F
      - bit 15 arm, bits 14:8 and 6:0 two codeword bit numbers (0 to 63 data,
-       64 to 79 check, 127 none)
+       64 to 79 check, 80 to 127 none)
    * - 0x0F
      - ``SCRATCH``
      - RW
@@ -389,7 +412,8 @@ passed until the next BIST start or reset.
 
 Error injection. While ``INJECT.arm`` is set, the next host write to reach
 the memory (a full-word write or the merged write of a partial write) is
-stored with the named codeword bits inverted, and ``arm`` then clears.
+stored with the named codeword bits inverted, and ``arm`` then clears. A
+bit named twice is inverted once.
 Inverting two bits of one nibble makes a correctable error; bits in two
 nibbles of one code make an uncorrectable one (or, for some pairs, a wrong
 correction, which the code cannot tell apart).
@@ -402,8 +426,9 @@ in parallel (10 operations on each of the 512 rows). The chip stops granting
 accesses, waits for those in flight, runs the test in about 5,150 core
 cycles and resumes. Requests keep queueing while it runs, so the request link
 stalls for about 45 us. The result is in ``BIST_RESULT`` and on
-``BIST_PASS``, and every word holds zero afterwards. A start while BIST runs
-is ignored.
+``BIST_PASS``, and every word holds zero afterwards. A start clears done and
+``BIST_RESULT``. A start during the start-up clear runs once the clear has
+finished, and a start while BIST runs is ignored.
 
 Test
 ----
@@ -412,3 +437,7 @@ Test
 ``TEST_MODE`` high the RX_CLK and SCK domains run on ``CLK`` and the reset
 synchronizers are bypassed. With both high the 16 scan chains shift from
 ``RX_DATA[15:0]`` to ``TX_DATA[15:0]`` at 25 MHz.
+
+The link reset does not reach the links or FIFOs while ``TEST_MODE`` is
+high, but reads are still discarded unanswered, so ``CTRL.LINK_RESET`` must
+stay 0 there.
