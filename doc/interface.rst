@@ -376,7 +376,7 @@ a counter clears it.
      - ``DISAGREE_SINGLE``
      - counter
      - 0
-     - the same for the self-voting registers of the single units and of the reset synchronizers' voters (for the voters on RX_CLK, in ``link_rx``, ``link_tx``, the FIFOs' RX_CLK sides and the link reset, the count is one for each change of a flag that reaches CLK, so two disagreements closer than about four CLK cycles may count once)
+     - the same for the self-voting registers of the single units (for the voters on RX_CLK, in ``link_rx``, ``link_tx`` and the FIFOs' RX_CLK sides, the count is one for each change of a flag that reaches CLK, so two disagreements closer than about four CLK cycles may count once). The votes of separate synchronizers of one signal (FIFO pointer crossings, reset synchronizers, ``init_done`` and the SPI command toggle) are not counted, and no counter counts in the cycle after the copies' resets release, so with no upset every ``DISAGREE`` counter stays 0
    * - 0x0B
      - ``SCRUB_PASSES``
      - counter

@@ -101,7 +101,16 @@ gated copy would skip the vote and keep an upset. Where triplicated logic
 drives a single consumer (macro pins, ``rx_fifo`` pop, ``read_pipeline``,
 ``csr`` events, ``bist_ctrl`` results) the consumer votes the three copies.
 Every voter also reports disagreement, and ``csr`` counts, for each unit, the
-cycles in which any voter of that unit saw its copies differ.
+cycles in which any voter of that unit saw its copies differ. Two kinds of
+difference are left out, because separate synchronizers of one signal can
+take a change one cycle apart with no upset. The voters of such
+synchronizers count nothing: the FIFO pointer crossings, the side resets of
+the FIFOs, ``init_done`` into RX_CLK, the core and link reset
+synchronizers and the SPI command toggle. An upset in one of their chains is
+outvoted without a count. And ``csr`` counts nothing in the cycle after the
+last copy's core reset chain releases, when the copies can still differ by
+one cycle of state. The pointer registers themselves and every other
+self-voting register stay counted.
 
 The single units keep their control state in self-voting registers: three
 flip-flops and a voter, clocked every cycle. This covers FIFO pointers and
@@ -326,11 +335,12 @@ Crossings
 ~~~~~~~~~
 
 - ``rx_fifo`` and ``tx_fifo``: Gray pointers, each through three two-flop
-  synchronizers whose outputs are voted.
+  synchronizers whose outputs are voted. The chains can resolve a pointer
+  change a cycle apart, so this vote counts no disagreement (Triplication).
 - ``init_done`` into RX_CLK: three two-flop synchronizers, one per
-  scheduler copy, voted.
+  scheduler copy, voted without a disagreement count.
 - SPI commands into CLK: a toggle in the SCK domain (three flip-flops),
-  through three two-flop synchronizers, voted. Address and data are held
+  through three two-flop synchronizers, voted without a disagreement count. Address and data are held
   stable in the SCK domain from the toggle until the next command.
 - SPI read data: ``csr`` loads a holding register in the turnaround byte,
   at least six SCK periods before the first bit is shifted out.
@@ -517,13 +527,20 @@ Copy separation
 The copy bands keep the copies of the triplicated units at least 26.46 um
 apart. In the single logic the three flops of a self-voting register would
 otherwise sit side by side, so after global placement the copies of every
-such register (the ``tmr_reg`` flops, the generate loops over copies and the
-a/b/c synchronizers, as ``flow/copies.tcl`` lists them) are moved to open
-rows about their centre, ten rows apart or 57 um side by side. The detailed
-placer's swaps can pull them together again, so the check after detailed
-placement and after the tree spreads any register closer than 20 um once
-more. On run 31's final database the closest copies of any voted register
-stand 20.16 um apart (``scripts/check_floorplan.tcl``).
+such register (the ``tmr_reg`` flops, the generate loops over copies, the
+a/b/c synchronizers and the FIFO pointers, as ``flow/copies.tcl`` keys them)
+are moved to open rows about their centre, ten rows apart or 57 um side by
+side. The detailed placer's swaps can pull them together again, so the check
+after detailed placement and after the tree spreads any register closer
+than 20 um once more.
+
+Synthesis flattens a FIFO pointer, an array of three 4-bit copies, into one
+12-bit register, so ``copy_of`` takes the copy from the bit number (copy 0
+in bits 11:8). To catch such a name before it drops copies from the check,
+``scripts/voted_registers.py`` lists the flip-flop triples behind every
+voter of the synthesized netlist (1,569 triples behind 85 voters), and
+``scripts/check_floorplan.tcl`` fails unless ``copy_of`` keys each triple as
+copies 0, 1 and 2 of one register. It then measures the keyed registers.
 
 Scan
 ----

@@ -425,7 +425,8 @@ inject_arm, inject_bit0, inject_bit1`` out; ``event_corrected_a/b/c,
 event_uncorrectable_a/b/c, event_scrub_pass_a/b/c, event_inject_done_a/b/c,
 init_done_a/b/c`` in (voted inside), ``rx_parity_error`` (CLK),
 ``tx_parity_toggle`` and ``disagree_link_toggle`` (RX_CLK toggles,
-synchronized inside), ``disagree_reset`` (the core reset voter), the
+synchronized inside), ``copy_rst_n[2:0]`` (the copies' core resets, which
+hold the counters for one cycle after the last releases), the
 disagreement flags of every other unit, ``bist_start`` out (one-cycle pulse on the keyed write),
 ``bist_running, bist_done, bist_pass[7:0], bist_fail[7:0]`` in, ``irq`` out.
 
