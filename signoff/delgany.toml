@@ -165,6 +165,13 @@ plusargs = [
     "+fault=coupling +fault_macro=1 +fault_row=200 +fault_aggressor=199 +fault_bit=0",
 ]
 
+# The kit's extra rules are left out, as sign-off leaves them out at a
+# release of this size. Their deck 0 runs on one core for about 2 h 30 min
+# (run 31, which passed all six decks), longer than the rest of the run, and
+# the run of record with them took 6 h 10 min.
+[decks]
+extra_rules = false
+
 # Power on the sustained workload, fed at the core supply pads
 [power]
 workload = "test=workload,seed=1"
