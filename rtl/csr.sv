@@ -482,8 +482,10 @@ module csr (
                          | ctrl_disagree | scrub_disagree | inject_disagree;
 
     // The reset chains of the copies can release a cycle apart, and the
-    // copies then differ for one cycle, so that cycle is not counted.
+    // copies then differ in the first cycle in which all three run, so that
+    // cycle alone is not counted. A copy held in reset is still counted.
     logic copies_running_q;
+    logic copies_settling;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -492,6 +494,8 @@ module csr (
             copies_running_q <= &copy_rst_n;
         end
     end
+
+    assign copies_settling = (&copy_rst_n) & ~copies_running_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -508,10 +512,10 @@ module csr (
             uncorrectable_q <= uncorrectable_voted;
             parity_q <= {1'b0, rx_parity_error} + {1'b0, tx_parity_error};
             scrub_pass_q <= scrub_pass_voted;
-            queue_differ_q <= queue_differ & copies_running_q;
-            sched_differ_q <= sched_differ & copies_running_q;
-            decode_differ_q <= decode_differ & copies_running_q;
-            single_differ_q <= single_differ & copies_running_q;
+            queue_differ_q <= queue_differ & ~copies_settling;
+            sched_differ_q <= sched_differ & ~copies_settling;
+            decode_differ_q <= decode_differ & ~copies_settling;
+            single_differ_q <= single_differ & ~copies_settling;
         end
     end
 
