@@ -585,4 +585,44 @@ package delgany_model;
     string upset_place = "";
     bit upset_missed = 0;
 
+    // Synchronizer sites of the chain_skew run. With skew_enable set, the
+    // injector makes the chain of copy skew_copy at every site take each
+    // change one edge of its own clock after the other two. It counts the
+    // changes it delayed and the edges after which that chain's output
+    // differed from the other two, and marks the copies that lagged.
+    localparam int SKEW_RX_WRITE_CROSSING = 0;
+    localparam int SKEW_RX_READ_CROSSING = 1;
+    localparam int SKEW_TX_WRITE_CROSSING = 2;
+    localparam int SKEW_TX_READ_CROSSING = 3;
+    localparam int SKEW_CORE_RESET = 4;
+    localparam int SKEW_LINK_RESET = 5;
+    localparam int SKEW_RX_WRITE_RESET = 6;
+    localparam int SKEW_RX_READ_RESET = 7;
+    localparam int SKEW_TX_WRITE_RESET = 8;
+    localparam int SKEW_TX_READ_RESET = 9;
+    localparam int SKEW_INIT = 10;
+    localparam int SKEW_SITES = 11;
+
+    function automatic string skew_site_name(int site);
+        case (site)
+            SKEW_RX_WRITE_CROSSING: return "u_rx_fifo u_wr_to_rd";
+            SKEW_RX_READ_CROSSING: return "u_rx_fifo u_rd_to_wr";
+            SKEW_TX_WRITE_CROSSING: return "u_tx_fifo u_wr_to_rd";
+            SKEW_TX_READ_CROSSING: return "u_tx_fifo u_rd_to_wr";
+            SKEW_CORE_RESET: return "u_clock_reset g_core_reset";
+            SKEW_LINK_RESET: return "u_clock_reset g_link_reset";
+            SKEW_RX_WRITE_RESET: return "u_rx_fifo u_wr_sync";
+            SKEW_RX_READ_RESET: return "u_rx_fifo u_rd_sync";
+            SKEW_TX_WRITE_RESET: return "u_tx_fifo u_wr_sync";
+            SKEW_TX_READ_RESET: return "u_tx_fifo u_rd_sync";
+            default: return "u_link_rx u_init_sync";
+        endcase
+    endfunction
+
+    bit skew_enable = 0;
+    int skew_copy = 0;
+    int skew_delayed [SKEW_SITES];
+    int skew_apart [SKEW_SITES];
+    bit [2:0] skew_lagged [SKEW_SITES];
+
 endpackage

@@ -2338,14 +2338,25 @@ module delgany_tb;
             endcase
         endfunction
 
+        // An upset in a chain of the link reset, a FIFO side reset or a FIFO
+        // pointer crossing is outvoted without a count, because the votes of
+        // separate synchronizers of one signal are not compared. A core
+        // reset chain still counts, since it resets its own copy.
+        function automatic bit upset_counted(int site);
+            return !(site inside {UPSET_LINK_RESET, UPSET_RX_FIFO_RESET, UPSET_TX_FIFO_RESET, UPSET_RX_POINTER_SYNC});
+        endfunction
+
         // The matching counter has moved, by a few counts at most, STATUS and
         // IRQ show it, and everything clears again. A parity upset must not
-        // look like a disagreement, nor the other way round. Each upset gives
-        // one error at most, so that a run goes on to its other sites.
+        // look like a disagreement, nor the other way round. An uncounted
+        // site leaves every counter at 0, STATUS clear and IRQ low. Each
+        // upset gives one error at most, so that a run goes on to its other
+        // sites.
         task automatic check_upset_registers(int site);
             int wanted;
             int limit;
             int status_bit;
+            bit counted;
             logic [15:0] status;
             logic [15:0] count;
             string counts;
@@ -2353,24 +2364,30 @@ module delgany_tb;
             wanted = upset_counter(site);
             limit = wanted == REG_PARITY ? 8 : UPSET_COUNT_MAX;
             status_bit = wanted == REG_PARITY ? 3 : 4;
+            counted = upset_counted(site);
             problems = "";
             #(COMMAND_LATENCY);
             spi_read(REG_STATUS, status);
-            if (!status[status_bit]) begin
+            if (!counted && status[4:3] != 2'b00) begin
                 problems = {problems, $sformatf(", STATUS %04h", status)};
             end
-            if (status[7 - status_bit]) begin
+            if (counted && !status[status_bit]) begin
+                problems = {problems, $sformatf(", STATUS %04h", status)};
+            end
+            if (counted && status[7 - status_bit]) begin
                 problems = {problems, $sformatf(", STATUS %04h shows a %s", status,
                                                 status_bit == 3 ? "disagreement" : "parity error")};
             end
-            if (IRQ !== 1'b1) begin
+            if (IRQ !== counted) begin
                 problems = {problems, $sformatf(", IRQ %b", IRQ)};
             end
             counts = "";
             for (int address = REG_PARITY; address <= REG_DISAGREE_SINGLE; address++) begin
                 spi_read(address, count);
                 counts = {counts, $sformatf(" %02h:%0d", address, count)};
-                if (address == wanted && (count < 1 || count > limit)) begin
+                if (!counted && count != 0) begin
+                    problems = {problems, $sformatf(", register %02h counts %0d (0 expected)", address, count)};
+                end else if (counted && address == wanted && (count < 1 || count > limit)) begin
                     problems = {problems, $sformatf(", register %02h counts %0d (1 to %0d expected)", address, count, limit)};
                 end else if ((address == REG_PARITY) != (wanted == REG_PARITY) && count != 0) begin
                     problems = {problems, $sformatf(", register %02h counts %0d", address, count)};
@@ -2399,7 +2416,7 @@ module delgany_tb;
         endtask
 
         // One upset with both links busy: every response checked, responses
-        // keep coming, and the matching counter moves
+        // keep coming, and the matching counter moves if the site counts
         task automatic upset_in_traffic(int site, int copy);
             int responses_before;
             responses_before = responses_received;
@@ -2527,6 +2544,102 @@ module delgany_tb;
             csr_check(REG_BIST_RESULT);
             stop_traffic();
             final_checks();
+        endtask
+
+        // ------------------------------------------------------------------
+        // Run: chain_skew. It also needs the upset build, whose injector
+        // makes one chain at each synchronizer site lag the other two.
+
+        // With no upset, every counter reads 0, STATUS shows no parity error
+        // or disagreement and IRQ stays low. Counts are cleared after a
+        // failure, so that the next check shows only its own phase.
+        task automatic check_no_disagreement(string where);
+            logic [15:0] status;
+            logic [15:0] count;
+            string counts;
+            bit clean;
+            #(COMMAND_LATENCY);
+            clean = 1;
+            counts = "";
+            for (int address = REG_PARITY; address <= REG_DISAGREE_SINGLE; address++) begin
+                spi_read(address, count);
+                counts = {counts, $sformatf(" %02h:%0d", address, count)};
+                if (count != 0) begin
+                    clean = 0;
+                end
+            end
+            spi_read(REG_STATUS, status);
+            if (status[4:3] != 2'b00 || IRQ !== 1'b0) begin
+                clean = 0;
+            end
+            if (clean) begin
+                note($sformatf("%s: counters%s, STATUS %04h, IRQ %b", where, counts, status, IRQ));
+                return;
+            end
+            fail($sformatf("%s: counters%s, STATUS %04h, IRQ %b with no upset", where, counts, status, IRQ));
+            for (int address = REG_PARITY; address <= REG_DISAGREE_SINGLE; address++) begin
+                csr_write(address, 16'h0000);
+            end
+            csr_write(REG_STATUS, 16'h0018);
+        endtask
+
+        // Every site lagged, and the pointer crossings thousands of times
+        task automatic check_skew_sites();
+            int least;
+            for (int site = 0; site < SKEW_SITES; site++) begin
+                least = site <= SKEW_TX_READ_CROSSING ? 1000 : 2;
+                note($sformatf("%s: copies %b lagged, %0d changes delayed, chains apart after %0d edges",
+                               skew_site_name(site), skew_lagged[site], skew_delayed[site], skew_apart[site]));
+                if (skew_delayed[site] < least || skew_apart[site] == 0) begin
+                    fail($sformatf("%s: %0d changes delayed (%0d at least) and chains apart after %0d edges",
+                                   skew_site_name(site), skew_delayed[site], least, skew_apart[site]));
+                end
+            end
+        endtask
+
+        // Full-rate traffic, RST_N and the link reset with one chain of
+        // every synchronizer site a cycle late. The lagging copy moves on
+        // at each reset.
+        task automatic test_chain_skew();
+            skew_copy = seed % 3;
+            skew_enable = 1;
+            power_up();
+            wait_credits();
+            if (skew_delayed[SKEW_CORE_RESET] == 0) begin
+                fail("no chain lags: this run needs the upset build (tb/run_upsets.sh)");
+                finish_run();
+            end
+            csr_write(REG_CTRL, 16'h001C);
+            check_no_disagreement("after the power-up reset");
+
+            start_traffic(TRAFFIC_WORKLOAD);
+            #(60000.0);
+            check_no_disagreement("in traffic");
+            stop_traffic();
+
+            // RST_N in traffic
+            skew_copy = (skew_copy + 1) % 3;
+            pulse_reset(RESET_MIN, 1);
+            wait_credits();
+            csr_write(REG_CTRL, 16'h001C);
+            check_no_disagreement("after RST_N");
+
+            // Link reset in traffic
+            start_traffic(TRAFFIC_WORKLOAD);
+            #(30000.0);
+            skew_copy = (skew_copy + 1) % 3;
+            link_reset_in_traffic(0.0);
+            csr_check(REG_CTRL);
+            wait_credits();
+            check_no_disagreement("after the link reset");
+
+            start_traffic(TRAFFIC_WORKLOAD);
+            #(30000.0);
+            stop_traffic();
+            resolve_worlds();
+            check_skew_sites();
+            final_checks();
+            check_no_disagreement("at the end");
         endtask
 
     endclass
@@ -2675,7 +2788,7 @@ module delgany_tb;
             watchdog_ns = 200000.0;
         end else if (test_name == "bist" || test_name == "spi" || test_name == "ecc") begin
             watchdog_ns = 600000.0;
-        end else if (test_name.substr(0, 4) == "upset") begin
+        end else if (test_name.substr(0, 4) == "upset" || test_name == "chain_skew") begin
             watchdog_ns = 800000.0;
         end else begin
             watchdog_ns = 400000.0;
@@ -2705,6 +2818,7 @@ module delgany_tb;
             "upset_fifo": run.test_upset_fifo();
             "upset_credit": run.test_upset_credit();
             "upset_bist": run.test_upset_bist();
+            "chain_skew": run.test_chain_skew();
             default: run.fail($sformatf("unknown test '%s'", test_name));
         endcase
         run.finish_run();

@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 work=${UPSET_BUILD:-build/upsets}
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=("+test=upset_copy +seed=21" "+test=upset_reset +seed=22" "+test=upset_fifo +seed=23" "+test=upset_credit +seed=24"
-      "+test=upset_bist +seed=25")
+      "+test=upset_bist +seed=25" "+test=chain_skew +seed=26")
 
 die() {
     echo "UPSETS FAIL: $*"

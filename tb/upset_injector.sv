@@ -285,8 +285,96 @@ module upset_injector;
         upset_missed = new_value === old_value;
     endtask
 
+    // Chain skew
+    // Just after each edge, the lagging chain's first stage is given what it
+    // took at the edge before, so every change reaches that chain's output
+    // one cycle after the other two. A site moves to a new lagging copy only
+    // while its chains are in reset, since a chain that stopped lagging in
+    // traffic would skip a value.
+    int lag_copy [SKEW_SITES] = '{default: -1};
+    logic [3:0] lag_held [SKEW_SITES];
+    logic [3:0] lag_taken;
+    bit lag_restart;
+
+`define LAG_STEP(site, reset_n, stage, seen, other_a, other_b) \
+        begin \
+            lag_taken = 4'(stage); \
+            if (reset_n !== 1'b1 || lag_restart) begin \
+                lag_held[site] = lag_taken; \
+            end else begin \
+                if (lag_taken != lag_held[site]) begin \
+                    skew_delayed[site]++; \
+                end \
+                stage = lag_held[site]; \
+                lag_held[site] = lag_taken; \
+            end \
+            if (seen != other_a || seen != other_b) begin \
+                skew_apart[site]++; \
+            end \
+        end
+
+`define LAG_SITE(site, reset_n, stage0, stage1, stage2, seen0, seen1, seen2) \
+    begin \
+        lag_restart = lag_copy[site] != skew_copy && (reset_n !== 1'b1 || lag_copy[site] < 0); \
+        if (lag_restart) begin \
+            lag_copy[site] = skew_copy; \
+            skew_lagged[site][skew_copy] = 1'b1; \
+        end \
+        case (lag_copy[site]) \
+            0: `LAG_STEP(site, reset_n, stage0, seen0, seen1, seen2) \
+            1: `LAG_STEP(site, reset_n, stage1, seen1, seen0, seen2) \
+            default: `LAG_STEP(site, reset_n, stage2, seen2, seen0, seen1) \
+        endcase \
+    end
+
+`define POINTER_CHAIN(fifo, chain, copy, stage) \
+    {`CORE.fifo.g_cross[copy].g_bit[3].chain.stage, `CORE.fifo.g_cross[copy].g_bit[2].chain.stage, \
+     `CORE.fifo.g_cross[copy].g_bit[1].chain.stage, `CORE.fifo.g_cross[copy].g_bit[0].chain.stage}
+
+`define POINTER_SITE(site, fifo, chain, reset_n) \
+    `LAG_SITE(site, reset_n, \
+              `POINTER_CHAIN(fifo, chain, 0, stage1_q), `POINTER_CHAIN(fifo, chain, 1, stage1_q), \
+              `POINTER_CHAIN(fifo, chain, 2, stage1_q), `POINTER_CHAIN(fifo, chain, 0, stage2_q), \
+              `POINTER_CHAIN(fifo, chain, 1, stage2_q), `POINTER_CHAIN(fifo, chain, 2, stage2_q))
+
+`define RESET_SITE(site, first, last) \
+    `LAG_SITE(site, `CORE.first[0].last.rst_n_in, \
+              `CORE.first[0].last.stage1_q, `CORE.first[1].last.stage1_q, `CORE.first[2].last.stage1_q, \
+              `CORE.first[0].last.stage2_q, `CORE.first[1].last.stage2_q, `CORE.first[2].last.stage2_q)
+
+    always @(posedge delgany_tb.CLK) begin
+        if (skew_enable) begin
+            #1.0;
+            `POINTER_SITE(SKEW_RX_WRITE_CROSSING, u_rx_fifo, u_wr_to_rd, `CORE.u_rx_fifo.rd_side_rst_n)
+            `POINTER_SITE(SKEW_TX_READ_CROSSING, u_tx_fifo, u_rd_to_wr, `CORE.u_tx_fifo.wr_side_rst_n)
+            `RESET_SITE(SKEW_CORE_RESET, u_clock_reset.g_core_reset, u_sync)
+            `RESET_SITE(SKEW_RX_READ_RESET, u_rx_fifo.g_reset, u_rd_sync)
+            `RESET_SITE(SKEW_TX_WRITE_RESET, u_tx_fifo.g_reset, u_wr_sync)
+        end
+    end
+
+    always @(posedge delgany_tb.RX_CLK) begin
+        if (skew_enable) begin
+            #1.0;
+            `POINTER_SITE(SKEW_RX_READ_CROSSING, u_rx_fifo, u_rd_to_wr, `CORE.u_rx_fifo.wr_side_rst_n)
+            `POINTER_SITE(SKEW_TX_WRITE_CROSSING, u_tx_fifo, u_wr_to_rd, `CORE.u_tx_fifo.rd_side_rst_n)
+            `RESET_SITE(SKEW_LINK_RESET, u_clock_reset.g_link_reset, u_sync)
+            `RESET_SITE(SKEW_RX_WRITE_RESET, u_rx_fifo.g_reset, u_wr_sync)
+            `RESET_SITE(SKEW_TX_READ_RESET, u_tx_fifo.g_reset, u_rd_sync)
+            `LAG_SITE(SKEW_INIT, `CORE.u_link_rx.rst_n,
+                      `CORE.u_link_rx.u_init_sync_a.stage1_q, `CORE.u_link_rx.u_init_sync_b.stage1_q,
+                      `CORE.u_link_rx.u_init_sync_c.stage1_q, `CORE.u_link_rx.u_init_sync_a.stage2_q,
+                      `CORE.u_link_rx.u_init_sync_b.stage2_q, `CORE.u_link_rx.u_init_sync_c.stage2_q)
+        end
+    end
+
 endmodule
 
+`undef LAG_STEP
+`undef LAG_SITE
+`undef POINTER_CHAIN
+`undef POINTER_SITE
+`undef RESET_SITE
 `undef UPSET_FLIP
 `undef CORE
 
