@@ -1741,8 +1741,12 @@ module delgany_tb;
             wait_idle();
 
             // RST_N reaches every flip-flop directly, so after a reset with
-            // CLK stopped no voter sees its copies differ
+            // CLK stopped no voter sees its copies differ. A copy still held
+            // in reset counts in its own unit's counter, so each is read.
             test_mode_frame(REG_DISAGREE_SINGLE, 16'h0000);
+            test_mode_frame(REG_DISAGREE_QUEUE, 16'h0000);
+            test_mode_frame(REG_DISAGREE_SCHED, 16'h0000);
+            test_mode_frame(REG_DISAGREE_DECODE, 16'h0000);
             test_mode_frame(REG_ID, CHIP_ID);
             send_read(random_address());
             wait_credits();
