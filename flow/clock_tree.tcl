@@ -71,6 +71,83 @@ proc net_driver {net} {
     return NULL
 }
 
+# Leaves hung across the bank column
+#
+# The builder can hang a leaf buffer on a branch point across a bank macro
+# from it. On run 33 clkbuf_8_77_0 and clkbuf_8_73_0 stood at y = 1360 um,
+# below bank 1, and drove six leaves of north decoder 0 and bank 1 at y =
+# 1800 um: those leaves came 0.35 to 0.4 ns after the median leaf here and
+# 0.7 to 1.1 ns after it on the global route. Hold at fast then put delay
+# cells into the decoder's paths from the scheduler, and setup missed by
+# 0.50 ns there. A leaf over 250 um from its driver and more than 0.25 ns
+# after the median leaf moves to the tree net within 250 um whose
+# predicted arrival (its driver's, and 0.3 ns per mm of wire) is nearest
+# the median, if that gains at least 0.1 ns. A net keeps at most 8 sinks.
+set tree [tree_nets $block $::macro_clock_root]
+set leaf_outputs {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [dict exists $tree [[[$inst findITerm A] getNet] getName]]} {
+        lappend leaf_outputs [list [clock_arrival [$inst getName]/X] $inst]
+    }
+}
+set leaf_outputs [lsort -real -index 0 $leaf_outputs]
+set median_leaf [lindex $leaf_outputs [expr {[llength $leaf_outputs] / 2}] 0]
+set branch_points {}
+dict for {name depth} $tree {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$depth == 0 || $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]
+            || [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+        continue
+    }
+    set inst [$driver getInst]
+    lassign [clock_pin_centre $driver] x y
+    lappend branch_points [list $net $x $y [clock_arrival [$inst getName]/[[$driver getMTerm] getName]]]
+}
+set rehung 0
+foreach leaf_output $leaf_outputs {
+    lassign $leaf_output arrival leaf
+    if {$arrival - $median_leaf <= 0.25} {
+        continue
+    }
+    set input [$leaf findITerm A]
+    set driver [net_driver [$input getNet]]
+    lassign [clock_pin_centre $input] lx ly
+    lassign [clock_pin_centre $driver] dx dy
+    if {abs($lx - $dx) + abs($ly - $dy) <= 250 * $dbu} {
+        continue
+    }
+    set input_arrival [clock_arrival [$leaf getName]/A]
+    set best ""
+    set best_error [expr {$arrival - $median_leaf - 0.1}]
+    foreach point $branch_points {
+        lassign $point net x y driver_arrival
+        set distance [expr {double(abs($x - $lx) + abs($y - $ly)) / $dbu}]
+        if {$distance > 250.0 || $net eq [$input getNet] || [llength [$net getITerms]] > 8} {
+            continue
+        }
+        set predicted [expr {$arrival - $input_arrival + $driver_arrival + 0.0003 * $distance}]
+        if {abs($predicted - $median_leaf) < $best_error} {
+            set best $net
+            set best_error [expr {abs($predicted - $median_leaf)}]
+        }
+    }
+    if {$best eq ""} {
+        continue
+    }
+    utl::info FLW 969 [format "%s, %.3f ns after the median leaf, moved from %s to %s" \
+        [$leaf getName] [expr {$arrival - $median_leaf}] [[$input getNet] getName] [$best getName]]
+    $input disconnect
+    $input connect $best
+    incr rehung
+}
+if {$rehung} {
+    estimate_parasitics -placement
+    repair_clock_nets
+    estimate_parasitics -placement
+}
+utl::info FLW 968 [format "%d leaves hung on a nearer tree net (median leaf %.3f ns)" $rehung $median_leaf]
+
 # Register leaves of the CLK tree
 set tree [tree_nets $block $::macro_clock_root]
 set leaf_sum 0.0
