@@ -12,7 +12,8 @@ The chip is not signed off (see Open items). Every figure below comes from
 run 31, the run of record of release 1.0 (``runs/019``): one ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8d4e71c, the RTL
 of commit 373223d through the flow, the timing ECO and sign-off, with
-nothing run by hand.
+nothing run by hand. The RTL has changed since in the disagreement counters
+alone (issue 25); run 34 lays it out, and ``README.md`` gives its figures.
 
 Supplies and pads
 -----------------

@@ -558,8 +558,8 @@ copy bands and the single logic, has its own AND of ``SCAN_EN`` and
 ``TEST_MODE`` for the SCE pins of its flops, and the single logic's AND also
 selects the output muxes.
 
-Run 31 has 6,783 scan flops in 16 chains of 423 or 424 flops with 76
-lockup latches (``sim/scan_chains.tcl`` on its final database). In
+Run 34 has 6,784 scan flops in 16 chains of 424 flops with 73 lockup
+latches (``sim/scan_chains.tcl`` on its final database). In
 ``func`` and ``bist`` every SCE is held low, so a chain link between two
 clocks carries nothing; it is still bounded like any other crossing of its
 clock pair.
@@ -608,16 +608,26 @@ tree still crossed banks 1 and 2 four times on the way to the leaf of
 ``u_csr``'s control register, which came 1.4 ns after the capturing leaf
 and left setup at -0.026 ns (runs/017).
 
+A buffer can also sit inside its sinks' box and still make a detour, when
+its sinks lie on both sides of a bank. On run 33's tree two buffers below
+bank 1 drove, beside a few registers of their own, six leaves of north
+decoder 0 and bank 1 440 um above them, which came 0.35 to 0.4 ns after the
+median leaf. The hold repair then put delay cells into the decoder's paths
+from the scheduler, and setup missed by 0.50 ns at global route (runs/021).
+So, before the gates are aligned, a leaf over 250 um from its driver and
+over 0.25 ns after the median leaf moves to the tree net within 250 um
+whose predicted arrival is nearest the median; run 34 moved 28 leaves.
+
 RX_CLK has its own tree over both links' registers and the receive FIFO's
 gated entries. TX_CLK leaves through an inverter that the tree builder
 places as one of RX_CLK's sinks and an output pad of the same type as
 ``TX_DATA``, so the forwarded clock follows the registers that launch the
 transmit data.
 
-On run 31's routed chip the register clock pins read at most 154.3 ps of
-slew at slow and 122.0 ps at typ, the macros' clock pins 227.1 ps at slow,
+On run 34's routed chip the register clock pins read at most 157.3 ps of
+slew at slow and 122.6 ps at typ, the macros' clock pins 149.8 ps at slow,
 and the slowest tree pin is the input of the CLK tree's first buffer,
-428.5 ps at slow from its pad (``scripts/check_clock_slew.tcl``, runs/019).
+509.8 ps at slow from its pad (``scripts/check_clock_slew.tcl``, runs/021).
 
 Timing repair
 -------------
@@ -702,5 +712,6 @@ and every metal. The fill is floating, and no cell, wire or grid enters the
 square; the fill can come out with the next revision's blocks. On a GDS
 streamed from the placed database the script meets every density rule of
 the kit (Activ 36.3%, GatPoly 16.7%, Metal2 36.4%, the narrowest margins).
-On run 31's routed GDS sign-off's density and every other drc item
-pass (runs/019).
+On run 34's routed GDS sign-off's density and main rules pass; the kit's
+extra rules last ran on run 31's GDS, where they passed (runs/019,
+runs/021).

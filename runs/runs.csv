@@ -56,3 +56,6 @@ run,record,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
 55,019,eco,0.0059,0,0.080,0,0,1372000,run 31 after the ECO (in the make; 41 min): 2 buffers sized up and 4 nets routed again as in run 30; whole sign-off run: SIGNOFF OPEN with only the routing tool row open (28 groups pass; drc lvs slack and mutants among them); own simulations and 48 layout checks pass; 6 h 10 min in all
 56,020,signoff release,0.0059,0,0.080,0,0,1372000,release run (signoff run --release -j 6) on run 31's final database and GDS in a clean clone of commit 1e81333: SIGNOFF FAIL with only the routing tool row failed (29 groups pass); record passed 19 of 19 against the committed runs/signoff.csv; drc without the kit's extra rules (left out at a release of over 10000 cells); 32 min
 57,020,eco,0.0059,0,0.080,0,0,1372000,run 32 (make gds from a clean clone of commit 1e81333; Makefile thread counts; 2 h 11 min): placement tree route guides and the flow's and ECO's final DEF and netlist byte for byte run 31's; sign-off at --release: same figures and verdict as the release run; own simulations pass; own layout checks 60 of 60; make views 20 in 61 s
+58,021,global route,-0.50,,-0.11,0,,,run 33 (make gds from a clean clone of commit 96a4e94; the issue 25 RTL with the FIFO pointer copies keyed): the hold session's own figures; north decoder 0 leaves hung 440 um across bank 1 made hold at fast put delay cells into setup paths; stopped in detailed routing
+59,021,global route,0.15,,0.09,0,,,run 34 (run 33's placement; tree onward with commit 2b73bdd: 28 late leaves moved to nearer tree nets): the hold session's own figures
+60,021,eco,0.0905,0,0.034,0,0,1364200,run 34 (detailed route 55 min with no violation; ECO found nothing to repair; 1 h 55 min to the GDS): sign-off with --record from a clone of commit 2b73bdd: SIGNOFF OPEN with only the routing tool row open (28 groups pass); extra DRC rules left out; own simulations pass; own layout checks 64 of 64; closest voted copies 20.64 um

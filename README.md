@@ -12,74 +12,79 @@ L-shaped core.
 
 <img src="doc/images/routed.png" width="360" alt="routed layout"> <img src="doc/images/congestion.png" width="360" alt="congestion map">
 
-The pictures are run 31, the run of record, after the ECO (drawn by
-`flow/layout_image.py` from its final DEF and scaled from the ECO's final
-congestion report, the commands of `make pictures` pointed at the run's
-clone): on the left the three copies' bands in red, blue and green, three
-triples in the south spine and one in the north spine, the single logic
-in brown with rx_fifo's block under the blocked north-east square, and the
-square kept free for the next revision; on the right the congestion map.
+The pictures are run 34 (runs/021), whose ECO found nothing to repair, so
+its final DEF and congestion report are the flow's (`make pictures
+PICTURE_RUN=base` in the run's clone): on the left the three copies' bands
+in red, blue and green, three triples in the south spine and one in the
+north spine, the single logic in brown with rx_fifo's block under the
+blocked north-east square, and the square kept free for the next revision;
+on the right the congestion map.
 
-**Status: not signed off. Sign-off's verdict on the run of record is
-SIGNOFF OPEN, and its one open item is a `tool:` row.** Run 31 (runs/019)
-is the run of record: one `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of commit 8d4e71c (RTL of commit 373223d) with an empty build
-folder, in 6 h 10 min on this machine. Sign-off's verdict is SIGNOFF OPEN: 28 groups pass, drc, lvs, slack in every mode and corner, mutants and gatesim among them; frozen, rebuilt, levels and faults have nothing to judge, and the record item wrote the run's figures to runs/signoff.csv. The one open item is
-sign-off's top-layer item, which counts the chip's 48 signal bond pads on
-TopMetal2 as nets above Metal5; `scripts/check_signal_layers.py` stands
-in for it and finds every routed signal on Metal1 to Metal5. The
-project's netlist simulations and its 48 layout checks pass on the
-run. Only SIGNOFF PASS is signed off. Release 1.0 below names the release
-commit, its views and what stays open for it: that item alone. Sign-off's
-release run on run 31 (`signoff run --release`, runs/020) gives SIGNOFF
-FAIL, since at a release the `tool:` row counts as failed: its other 29
-groups pass, the record item among them, which finds run 31's 17 figures
-in the committed runs/signoff.csv.
+**Status: not signed off. Sign-off's verdict on run 34, the latest run, is
+SIGNOFF OPEN, and its one open item is a `tool:` row.** Run 34 (runs/021)
+lays out the RTL of commit 96a4e94, which mends issue 25, with the flow of
+commit 2b73bdd. Its synthesis and placement are run 33's, a `make gds` from
+a clean clone of commit 96a4e94 whose files for those stages commit
+2b73bdd keeps; run 33 itself was stopped in detailed routing after its
+global route missed setup by 0.50 ns, and commit 2b73bdd's tree pass is the
+fix. Run 34's tree, routing, ECO (nothing to repair) and GDS ran in a second
+clone, 1 h 55 min from synthesis to the GDS. Then the `signoff` target's
+steps ran in that clone at commit 2b73bdd: `signoff run -D stage=eco -j 6
+--record` with `make own-sims` beside it and `make own-layout` after it.
+Sign-off's verdict is SIGNOFF OPEN: 28 groups pass, drc, lvs, slack in
+every mode and corner, mutants and gatesim among them; frozen, rebuilt,
+levels and faults have nothing to judge, and the record item wrote the
+run's figures to runs/signoff.csv. The one open item is sign-off's
+top-layer item, which counts the chip's 48 signal bond pads on TopMetal2 as
+nets above Metal5; `scripts/check_signal_layers.py` stands in for it and
+finds every routed signal on Metal1 to Metal5. The project's netlist
+simulations and its 64 layout checks pass on the run. Since commit 067f92d
+sign-off leaves out the kit's extra DRC rules, as it does at a release of
+this size, so they have not run on run 34's GDS (run 31 passed them). Only
+SIGNOFF PASS is signed off. Release 1.0 below is run 31 on the RTL of
+commit 373223d; the RTL has changed since, and run 34 is no release.
 
 ## Targets and results
 
-Each row names its run. Run 31's rows come from the run of record
-(runs/019): the whole sign-off run of its `make signoff` on the ECO's
-final database (build/signoff/delgany in the run's checkout), and the
-project's netlist simulations and layout checks in the same make. The
-clock slew row comes from the release commit's `make own-layout` on the
-same database and extraction. Rows that name another run or commit come
-from that run.
+Each row names its run. Run 34's rows come from its sign-off run
+(build/signoff/delgany in the run's clone) and from `make own-sims` and
+`make own-layout` on the same database and extraction. Rows that name
+another run or commit come from that run.
 
 | target | limit | result | from |
 | --- | --- | --- | --- |
 | link rate, both links, scrubber at full rate | at least 99% | 100% | bench `test=workload`, commit b43bc17 |
-| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 31's final netlist | `sim/netlist_sim.sh read_latency`, run 31 |
-| BIST, all eight macros | under 12,000 cycles, a result per macro | 5,138 cycles on run 31's final netlist, all eight pass; with a planted coupling fault in macro 3 or a stuck bit in macro 6 exactly that macro fails (5,131 cycles in the RTL bench) | `sim/netlist_sim.sh bist`, run 31 |
-| no control output unknown after reset | four-state simulation | passes on run 31's final netlist (1,324 cycles and a read of every register) | `sim/netlist_sim.sh reset_outputs`, run 31 |
-| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 31's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 31 |
-| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 5 of 5 runs pass on the RTL of commit 373223d; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 5 fail, as they must, on 5b7cc52 | `make upsets` (beside run 31's sign-off) |
-| testbench | every run passes | 17 of 17 items | sign-off `bench`, run 31 (RTL of commit 373223d) |
-| coverage | 90% of lines and branches | 98.6% lines, 98.6% branches (RTL of commit 5b7cc52); passes on 373223d | sign-off `coverage`, run 31; CI runs it |
-| mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30) and 90% (18 of 20) with `bist_fault_tb` as an extra bench (75%, 15 of 20, with `delgany_tb` alone, which is what a release counts), RTL of commit 373223d | sign-off `mutants`, run 31 |
+| read latency, rx_fifo to tx_fifo | at most 8 core cycles | 7 cycles over 152 reads on run 34's final netlist | `sim/netlist_sim.sh read_latency`, run 34 |
+| BIST, all eight macros | under 12,000 cycles, a result per macro | 5,138 cycles on run 34's final netlist, all eight pass; with a planted coupling fault in macro 3 or a stuck bit in macro 6 exactly that macro fails (5,131 cycles in the RTL bench) | `sim/netlist_sim.sh bist`, run 34 |
+| no control output unknown after reset | four-state simulation | passes on run 34's final netlist (1,324 cycles and a read of every register) | `sim/netlist_sim.sh reset_outputs`, run 34 |
+| scan shift through every chain | every chain shifts | 16 chains from RX_DATA to TX_DATA shift at 25 MHz on run 34's final netlist | `sim/scan_chains.tcl`, `sim/netlist_sim.sh scan_shift`, run 34 |
+| upsets in mid-traffic (R7, R8, R9) | no data error or stall, counter moves | 6 of 6 runs pass on the RTL of commit 96a4e94, `chain_skew` among them (no upset, one chain of every crossing a cycle late: every DISAGREE counter stays 0; on the RTL before commit 8441ace it fails with DISAGREE_SINGLE at 5,475 in traffic); an upset in a synchronizer chain is outvoted without a count; with the damaged voter (`--replace rtl/tmr_vote.sv=tests/cases/tmr_vote_unvoted.sv`) all 6 fail | `make upsets` (in run 34's `make own-sims`) |
+| testbench | every run passes | 17 of 17 items | sign-off `bench`, run 34 (RTL of commit 96a4e94) |
+| coverage | 90% of lines and branches | 98.6% lines, 98.7% branches | sign-off `coverage`, run 34; CI runs it |
+| mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30, all by `delgany_tb`) and 90% (18 of 20) with `bist_fault_tb` as an extra bench (75%, 15 of 20, with `delgany_tb` alone, which is what a release counts), RTL of commit 96a4e94; survivors in `tb/README.rst` | sign-off `mutants`, run 34 |
 | BIST fail path | the faulty macro's result bit and BIST_PASS low | `bist_fault_tb`: a stuck bit in macro 2 gives BIST_RESULT 0x04FB, in macro 7 0x807F, a coupling fault found only by the last read element in macros 4 and 1 gives 0x10EF and 0x02FD, BIST_PASS low each time, 0x00FF and BIST_PASS high without a fault; the MEN gap around A_BIST_EN checked at every macro; netlist BIST on run 22's final netlist fails exactly macro 3 (0x08F7) and macro 6 (0x40BF) with planted faults | `tb/bist_fault.rst`, `sim/README.rst` |
-| netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 31 |
-| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated; about 75,000 planned from the first synthesis; 93,000 allowed by sign-off | 75,213 counted by sign-off on run 21 (passes `size`, again on run 29); the estimate did not count per-bit voting in every copy, and the voters are about 46% of the cells | sign-off `size`, run 21 |
-| starting utilization on the L | 46% | 46.9% (L of 3,648,889 um2); 59.0% of the L after the flow and the ECO on run 31 | `scripts/check_floorplan.tcl`, run 31 |
-| copy separation | at least 20 um | 20.16 um over all voted registers on run 31's final database | `scripts/check_floorplan.tcl`, run 31 |
-| scan chain lengths | within 10% | 16 chains of 423 or 424 flops | `sim/scan_chains.tcl`, run 31 |
-| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.65 to 0.82 ns at slow (placement estimate; target 0.82) | `flow/clock_tree.tcl`, run 31 |
-| global route | no overflow | 0 after the repairs on its parasitics, scaled to sign-off (181 setup endpoints repaired) | run 31 |
-| detailed route and antennas | no violation | none after 72 min of routing and its antenna rounds; the ECO's reroute of 4 nets ends with none | sign-off `routing`, `antenna`, run 31 |
-| setup, every mode and corner | no negative slack | +0.006 ns at slow in func and bist (north decoder 0's `state_q[253]`); the flow's own routed database read -0.118 ns on 4 endpoints, and the ECO sized two buffers (run 29: -0.026 ns; run 21: -1.04 ns on 61) | sign-off `slack`, run 31 |
-| hold and recovery | no negative slack | hold +0.080 ns at fast, +0.176 ns at typ, +0.322 ns at slow in func and bist and +0.336 ns at slow in shift; recovery passes (run 29: -0.0175 ns) | sign-off `slack`, run 31 |
-| slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical`, run 31 |
-| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | pass | sign-off `clocks`, `slack`, run 31 |
-| clock slew on the routed chip, every mode and corner | register clock pins 150 ps at typ and fast and 200 ps at slow (the tree's target); macro clock pins 476 ps (their Liberty) | passes in all 9: register clock pins at most 154.3 ps at slow, 122.0 ps at typ and 103.7 ps at fast (6,859 pins, the lockup latches included); macro clock pins at most 227.1, 179.3 and 147.8 ps (bank 3's data macro); the tree's own pins reported, up to 428.5 ps at slow at the input of the CLK tree's first buffer, which its pad drives (Open) | `scripts/check_clock_slew.tcl` (`make own-layout` of the release commit), run 31 |
-| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 31 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 94,074 routed nets on Metal1 to Metal5 and none in the blocked square | sign-off and own check, run 31 |
-| static IR drop per rail | at most 3%, fed at the pads | passes | sign-off `power`, `ir`, run 31 |
-| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 31 |
-| netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 31 |
-| DRC | sign-off | every item passes on run 31's GDS with seal ring and fill (3 of 3 items, 10,048 s): the main rules, density and the six decks of the extra rules; 1,024 markers inside the kit's pad cells, where a bond pad meets its I/O cell (Pad.fR), noted by sign-off and not counted | sign-off `drc`, run 31 |
-| LVS | sign-off | every item (22) passes on run 31's GDS with seal ring and fill (3,063 s) | sign-off `lvs`, run 31 |
-| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.599 ns in func and bist, address +2.24 ns and write data +3.13 ns in func | `scripts/check_sram_paths.tcl` on run 31's extraction |
-| IR drop and current density at the pads | 3%, kit DC limits | 0.60% on VDD and 0.60% on VSS, at most 43.4% of the limit; every pad's straps carry the rail's whole cell current (159.8 mA on VDD) | `scripts/check_supply.tcl`, run 31 |
-| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 31's GDS |
+| netlist simulation | sign-off gatesim | passes (24 of 24 items, synthesized and final netlists) | sign-off `gatesim`, run 34 |
+| synthesized cells, QUEUE_DEPTH 4 | 31,000 estimated; about 75,000 planned from the first synthesis; 93,000 allowed by sign-off | 74,931 counted by sign-off (75,213 on run 31); the estimate did not count per-bit voting in every copy, and the voters are about 46% of the cells | sign-off `size`, run 34 |
+| starting utilization on the L | 46% | 46.9% (L of 3,648,889 um2); 58.8% of the L after the flow on run 34 | `scripts/check_floorplan.tcl`, run 34 |
+| copy separation | at least 20 um | 20.64 um over all 1,624 keyed voted registers on run 34's final database, the FIFO pointer copies among them; every one of the 1,569 flip-flop triples behind the netlist's 85 voters is keyed (run 31's 20.16 um left out the 16 pointer triples) | `scripts/check_floorplan.tcl`, `scripts/voted_registers.py`, run 34 |
+| scan chain lengths | within 10% | 16 chains of 424 flops, 73 lockup latches | `sim/scan_chains.tcl`, run 34 |
+| SRAM clock lead after the tree | 0.6 to 0.9 ns | 0.66 to 0.85 ns at slow (placement estimate; target 0.82) | `flow/clock_tree.tcl`, run 34 |
+| global route | no overflow | 0; the hold session ends at +0.15 ns setup and +0.09 ns hold on its own estimate (run 33: -0.50 ns setup) | run 34 |
+| detailed route and antennas | no violation | none after 55 min of routing and its antenna rounds; the ECO changed nothing | sign-off `routing`, `antenna`, run 34 |
+| setup, every mode and corner | no negative slack | +0.091 ns at slow in func and bist (copy 1's queue into copy 0's scheduler); on sign-off's extraction of the flow's routed database every mode and corner kept 0.03 ns, so the ECO repaired nothing (run 31: +0.006 ns after its ECO) | sign-off `slack`, run 34 |
+| hold and recovery | no negative slack | hold +0.034 ns at slow in func and bist (`RX_DATA[14]` into `link_rx`), +0.112 ns at fast, +0.163 ns at typ, +0.098 ns at fast in shift; recovery passes (run 31: +0.080 ns) | sign-off `slack`, run 34 |
+| slew, capacitance, fanout | Liberty and SDC limits | pass | sign-off `electrical`, run 34 |
+| clock slew and port skew | 150 ps at typ; 2% or 300 ps at ports | pass | sign-off `clocks`, `slack`, run 34 |
+| clock slew on the routed chip, every mode and corner | register clock pins 150 ps at typ and fast and 200 ps at slow (the tree's target); macro clock pins 476 ps (their Liberty) | passes in all 9: register clock pins at most 157.3 ps at slow, 122.6 ps at typ and 102.0 ps at fast (6,857 pins, the lockup latches included); macro clock pins at most 149.8, 108.9 and 84.6 ps (bank 2's data macro); the tree's own pins reported, up to 509.8 ps at slow at the input of the CLK tree's first buffer, which its pad drives (Open) | `scripts/check_clock_slew.tcl` (`make own-layout`), run 34 |
+| top signal layer | Metal5 | sign-off counts the 48 signal ports on their TopMetal2 bond pads as nets above Metal5 (open, `tool:`, runs 17 to 34 with signoff 1.6d); `scripts/check_signal_layers.py` finds the signal wiring of all 93,538 routed signal nets on Metal1 to Metal5 and none in the blocked square | sign-off and own check, run 34 |
+| static IR drop per rail | at most 3%, fed at the pads | passes | sign-off `power`, `ir`, run 34 |
+| placement, macros, grid, parasitics, corners, sdc, constrained, exceptions | sign-off | pass | sign-off, run 34 |
+| netlist checks: size, structure, equiv, rtl, crossings | sign-off | pass | sign-off, run 34 |
+| DRC | sign-off | the main rules and density pass on run 34's GDS with seal ring and fill (3 of 3 items, 1,954 s); the kit's extra rules were left out (`extra_rules = false`, as at a release of this size), and last passed on run 31's GDS; 1,024 markers inside the kit's pad cells, where a bond pad meets its I/O cell (Pad.fR), noted by sign-off and not counted | sign-off `drc`, run 34 |
+| LVS | sign-off | every item (22) passes on run 34's GDS with seal ring and fill (2,710 s) | sign-off `lvs`, run 34 |
+| SRAM path slack at slow | at least 0.5 ns in func and bist | read capture +0.712 ns in func and bist, address +2.30 ns and write data +3.05 ns in func | `scripts/check_sram_paths.tcl` on run 34's extraction |
+| IR drop and current density at the pads | 3%, kit DC limits | 0.58% on VDD and 0.60% on VSS; at most 4.8% of the limit; every pad's straps carry the rail's whole cell current (154.3 mA on VDD) | `scripts/check_supply.tcl`, run 34 |
+| TopMetal2 wide-line spacing | 5 um beside lines over 5 um wide | no violation | `scripts/check_topmetal2.py`, run 34's GDS |
 
 Run 21 ran placement and the tree with 4 threads, global route with 6 and
 detailed routing with 12, which the Makefile pins (PLACE_CORES, GRT_CORES,
@@ -90,7 +95,7 @@ thread counts. Runs 17 to 19 are in runs/009 to runs/012.
 
 | item | release 1.0 |
 | --- | --- |
-| release commit | commit f79c05d, which commits run 31's runs/signoff.csv; the commits after it change only README.md, doc/ and runs/ |
+| release commit | commit f79c05d, which commits run 31's runs/signoff.csv; the commits after it up to 5c316b0 change only README.md, doc/ and runs/, and issue 25's commits from 8441ace on change the RTL, the flow and the checks (run 34 above) |
 | RTL | commit 373223d (frozen) |
 | run of record | run 31 (runs/019): `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit 8d4e71c, whose flow, constraints and sign-off configuration the release commit keeps; the release commit adds the own clock slew check and the shared SPEF reading of the views (commit e89cf72) |
 | verdict | SIGNOFF OPEN: 28 groups passed; open: routing (its `tool:` row); not applicable: frozen, rebuilt, levels, faults, record (the record item wrote the 17 figures) |
@@ -114,6 +119,13 @@ on run 19) and commit 373223d (five bist_data registers a bank, one for
 each 16 pins, after the single register missed by 1.09 ns at run 20's
 global route). Coverage runs in CI.
 
+Issue 25 changed the RTL after release 1.0: commit 8441ace leaves the
+votes of separate synchronizers of one signal out of the disagreement
+counters, and commit 96a4e94 has csr count nothing in the first cycle in
+which all three copies have left reset, both because synchronizer chains
+can resolve one change a cycle apart with no upset. Run 34 is laid out on
+that RTL.
+
 Run 21 is routed and signed off on that RTL (runs/013). No BIST path
 misses, and each miss left is buffering and sizing on routed wires: the
 read pointer of rx_fifo reaches its 640 multiplexer inputs through a
@@ -128,40 +140,51 @@ under Open.
 
 ## Open
 
-- The run of record takes 6 h 10 min on this machine, over the six hours
-  that issue 13 asks for (runs/019): synthesis to the flow's GDS 2 h 23 min
-  (detailed routing 72 min), sign-off's extraction for the ECO 7 min, the
-  ECO 41 min (of which the router's pin access twice, about 15 min), the
-  GDS with seal ring and fill 4 min, the whole sign-off run 2 h 50 min
-  (bound by the extra rules' deck 0 of its drc, which runs on one core for
-  about 2 h 30 min) and the layout checks after it 7 min. Nothing was
-  cut: the drc deck is sign-off's own and cannot start before the final
-  GDS, and the routing and the ECO repeat only at their pinned thread
-  counts. The run fits in one session with room to land. Run 32
-  (runs/020), the same flow with less beside it, reached the GDS with seal
-  ring and fill in 2 h 11 min against run 31's 3 h 15 min, with the same
-  files.
-- Setup on run 31 after the ECO is +0.006 ns. The ECO aims at 0.03 ns on
-  sign-off's extraction, and its trial on the extraction predicted
-  +0.10 ns for north decoder 0's `state_q[253]`; the sized buffer's nets,
-  routed again, took the difference. The ECO runs once and does not
-  check its own result before sign-off.
+- Run 34 is not one make from a clean checkout. Its synthesis and
+  placement are run 33's (a clean clone of commit 96a4e94, whose files for
+  those stages commit 2b73bdd keeps), copied into a second clone, where
+  `make grt` and `make -o grt gds` ran the tree onward, since the `grt`
+  target would have run its hold session a second time; the `signoff`
+  target's steps then ran one after the other. A whole `make signoff
+  SIGNOFF_FLAGS=--record` from a clean clone of the current commit has not
+  run. Run 34's parts took 1 h 55 min to the GDS and 45 min of sign-off,
+  against run 31's one make of 6 h 10 min.
+- The kit's extra DRC rules are left out of every sign-off run since
+  commit 067f92d, as sign-off leaves them out at a release of this size,
+  because their deck 0 runs on one core for about 2 h 30 min. They did not
+  run on run 34's GDS; run 31 passed all six decks on its own.
+- Setup on run 34 is +0.091 ns and hold +0.034 ns (an input, `RX_DATA[14]`
+  into `link_rx`, at slow), the ECO finding nothing under its 0.03 ns
+  margin. The ECO runs once and does not check its own result before
+  sign-off.
+- The late-leaf pass of the tree (commit 2b73bdd) moved 28 leaves on
+  run 34 by a predicted arrival of 0.3 ns per mm; it has run on this one
+  placement only.
+- With issue 25's mend an upset in a synchronizer chain (FIFO pointer
+  crossings, reset synchronizers, `init_done`, the SPI command toggle) is
+  outvoted and counts nothing, so a chain that stays broken is never
+  reported. csr also counts nothing in the first cycle in which all three
+  copies have left reset, which hides any disagreement there (mutant 100
+  of sign-off's draw survives for this reason). `chain_skew` runs one seed
+  and lags a chain by exactly one cycle.
+- The clock range of `doc/interface.rst` (RX_CLK 25 to 100 MHz, CLK 80 to
+  117.5 MHz, any ratio) rests on the crossings being ratio-free; the chip
+  is timed and simulated only at 100 and 117.5 MHz.
 - `scripts/finish_gds.py` prints a density window under the kit's minimum
   as a note and does not stop; sign-off's density items judge it.
 - Clock slew is judged at the sinks: sign-off's clocks item at the
   register clock pins at typ, and `scripts/check_clock_slew.tcl` at the
   register and macro clock pins at every corner. Inside the tree the
-  slowest edges on run 31 are at the roots: the input of the CLK tree's
-  first buffer, driven by its pad cell, reads 428.5 ps at slow and
-  261.7 ps at typ, the link clock's root 428.5 ps and the SPI clock's
-  310.0 ps at slow (the last two read on run 30's identical database).
-  The macro clock pins read up to 227.1 ps at slow (bank 3's data macro),
-  inside the macros' 476 ps. No limit in the specification or the SDC
+  slowest edges on run 34 are at the roots: the input of the CLK tree's
+  first buffer, driven by its pad cell, reads 509.8 ps at slow, 308.3 ps
+  at typ and 242.2 ps at fast (run 31: 428.5 ps at slow). The macro clock
+  pins read up to 149.8 ps at slow (bank 2's data macro), inside the
+  macros' 476 ps. No limit in the specification or the SDC
   binds these pins beyond the Liberty limits that sign-off's electrical
   item applies.
 - Sign-off's top-layer item counts each port, which on this padded chip is
   its bond pad on TopMetal2, as a net above Metal5 (48 of them with
-  signoff 1.6d, tried again on run 31). It stays open as a `tool:` row;
+  signoff 1.6d, tried again on run 34). It stays open as a `tool:` row;
   `scripts/check_signal_layers.py` (run by `make own-layout`) stands in
   for it.
 - The buffer split for register clock pins over 0.2 ns of slew (commit
@@ -179,7 +202,9 @@ under Open.
   So the check holds each pad's straps to the rail's whole cell current
   instead (173.1 mA on VDD, a bound: sign-off's power makes about 92 mA),
   and the per-pad figure is not a measurement of the pad's share.
-- Mutants: three survivors over all modules, listed in `tb/README.rst`.
+- Mutants: four survivors over all modules and two in control logic, listed in
+  `tb/README.rst`; survivor 15 (a `tx_fifo` used-count bit) and 100 (the
+  csr hold-off above) are new in this draw.
 - The BIST pin stage (commit 5b7cc52): after BIST leaves, the first
   functional access reaches the pins exactly two cycles after A_BIST_EN
   falls, the macros' minimum (it was three); an off-by-one in
@@ -221,7 +246,7 @@ Python module (`$PYTHON_EXE`), and rumur (Debian) for the protocol models.
 | `make gds` | the GDS of the ECO (or, with `STAGE=base`, of the flow's final database) with seal ring and density fill (`scripts/finish_gds.py`) |
 | `make signoff` | `signoff run -j $(SIGNOFF_JOBS)` (6) on the routed chip with `make own-sims` beside it, then `make own-layout`; `STAGE=base` signs off the flow's own final database (the default, `eco`, the ECO's) |
 | `make own-final` | `own-layout` (SRAM paths, supply, TopMetal2, signal layers, clock slew in every mode and corner, floorplan on the routed chip; reads sign-off's output) and `own-sims` (netlist simulations in sim/, fault cases, upsets); `FINAL=`, `SIM=` and `SIGNOFF_OUT=` pick another run's database and sign-off output |
-| `make views` | the hand-off views in build/views from the routed database and GDS that sign-off judges (`STAGE`): GDS with seal ring and fill, netlists with and without physical cells, SPEF and a Liberty model per corner, SDC per mode, a LEF abstract and the pad list; `VIEW_EXTRACTION=build/signoff/delgany` takes the extraction of the `make signoff` run before it (run 31: 20 views checked in 77 s) |
+| `make views` | the hand-off views in build/views from the routed database and GDS that sign-off judges (`STAGE`): GDS with seal ring and fill, netlists with and without physical cells, SPEF and a Liberty model per corner, SDC per mode, a LEF abstract and the pad list; `VIEW_EXTRACTION=build/signoff/delgany` takes the extraction of the `make signoff` run before it (run 31: 20 views checked in 77 s; not run on run 34) |
 | `make pictures` | the layout picture and the congestion map in doc/images from a run's final database (`PICTURE_RUN`, default base) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
@@ -241,7 +266,7 @@ plain folder elsewhere. The test command that CI runs is `bash .ci/run`.
 | `models/` | Murphi models of the link protocol and the queue pipeline |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface, unit interfaces, design review, integration notes (`integration.rst`), pad list and bond map (`pads.rst`, `pads.csv`, generated by `flow/pad_table.tcl`) |
-| `runs/` | table of runs and records of the runs that decided something; `runs/signoff.csv`, the figures that sign-off's record item holds later runs to, written by `signoff run --record` (run 31, the run of record) |
+| `runs/` | table of runs and records of the runs that decided something; `runs/signoff.csv`, the figures that sign-off's record item holds later runs to, written by `signoff run --record` (run 34) |
 | `scripts/` | the project's own checks on the layout, the GDS finishing, and the routed-length report (`route_detours.py`) |
 | `sim/` | the project's netlist simulations: scan chains and shift, BIST, read latency, outputs after reset |
 | `tests/` | the own checks' runs on damaged inputs (`own_checks.sh`, `sim_faults.sh`) |
