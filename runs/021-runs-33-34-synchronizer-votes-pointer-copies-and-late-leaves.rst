@@ -24,7 +24,7 @@ Run 33: the RTL change alone
 
 ``make gds`` from a clean clone of commit 96a4e94, from 04:12. The
 placement spread the pointer copies with the rest (486 single-logic copies
-locked at global route, against 438 before), and the closest copies of any
+locked at global route, the 48 pointer flip-flops among them), and the closest copies of any
 voted register stood 20.64 um apart on the detailed placement, pointers
 included. Global route ended with no overflow, but its hold session, which
 repairs hold at the fast corner, ended with setup at -0.50 ns on its own
